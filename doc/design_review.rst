@@ -1,0 +1,90 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second reading of the plan against the requirements found five more cases (C1 to C5). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``test=NAME``); run names refer to records under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A corner shot in (3,0) puts its north-west piece (target (3,1)) and its north-east piece (target (4,1)) into NS, and a later north straddler of the same subfield adds target (3,1) behind them. At (3,1) the merge sees (4,1) at the head, passes the next marker and strands the straddler's half. EF fails the same way at an east field edge.
+     - high
+     - The north-east piece waits in a hold register and is enqueued when the next marker leaves the router, which writes no other entry. A second corner in one subfield is an input error and its north-east piece is dropped.
+     - test=corners
+   * - R2
+     - The last shot of (4,2) straddles east. Its far half reaches the ES head buffer five cycles after the router, but marker (6,2) can reach the merge before that when (5,2) holds two shots or fewer, and then passes with the half still in flight.
+     - high
+     - The merge keeps each queue's occupancy, counted at the router and the merge. A marker passes only when every queue is empty by that count or shows a later head. A stale head is drained and counted.
+     - test=empty
+   * - R3
+     - A popped head entry returns after five or six cycles, so four entries give 0.8 pieces per cycle and a row where every shot straddles east stalls the input.
+     - high
+     - Eight-entry head buffers on every queue.
+     - test=workload (sustained figure at 1000)
+   * - R4
+     - Row 0 of a 39-column field fills 40 records with 39 vertical lines and its north line. Nothing retires the north line, so the first north cut of row 1 replaces a vertical line and the phases restart from then on.
+     - high
+     - The first marker of each row retires the previous north-line record.
+     - test=fields
+   * - R5
+     - With registered phases the splitter could start a corner only after both tracker lookups, so a corner would take three cycles.
+     - medium
+     - The splitter forms both overlap variants and selects with the north phase from the tracker's compare in the corner's second cycle, outside the loop.
+     - test=corners
+   * - R6
+     - With pitch 1000 and threshold 8, a shot at x = 995 with w = 200 leaves a near sliver of 5. Folded, it is parked whole, but the queue word dropped x and the release rebuilds it at 1000.
+     - high
+     - The queue word carries the fixed coordinate's offset from its boundary from this revision on.
+     - the sliver-merge change's tests
+   * - R7
+     - An APB write raises the settings request, the core has synchronized it, and rst_apb_n clears request and payload before the core copies the payload, which loses the settings that the core should keep. The status snapshot fails the same way under rst_core_n.
+     - medium
+     - The receiver captures the payload on the synchronized request and commits it only if the request is still high three edges later.
+     - test=resets
+   * - R8
+     - Forty records of about 31 bits are 1,240 scan flops, about 58,000 um2 with their comparators. A region of 250 by 200 um at 60% holds 30,000 um2.
+     - high
+     - A guided region of about 480 by 210 um over the calibration grid.
+     - the placed run's region density and tracker loop slack
+   * - R9
+     - Turned 90 degrees, every macro has pins on both long faces, so the two macros at the row ends face the core edge with one port when the row is flush with it.
+     - high
+     - A channel at each end of the row.
+     - the floorplan check
+   * - R10
+     - The turned macros' supply bars run parallel to met5, so block straps at a pitch set from power miss them.
+     - medium
+     - Dedicated met5 straps on each bar, joined to the block grid through met4 in the channels.
+     - the grid check on the placed database and the IR run
+   * - C1
+     - A north field edge half from (3,7) of field A targets (3,0) of the field above, but its word holds only the subfield. At A's next marker it looks passed and is drained, or, if that check is masked, it is released in the east neighbour of A.
+     - high
+     - Field-start markers carry the field column and row. NF words carry the cutting field's column, and the merge counts the entries cut before the current field row (NF) or field (EF) so that each piece is compared with its own field.
+     - test=fields
+   * - C2
+     - ES holds 200 halves due in s on entry to s, and s sends 200 east straddlers. Lane 1 drains one half every two cycles while ES gains one each cycle, so ES fills and about every second far half is dropped although the queue was draining.
+     - high
+     - A full queue stalls the router while its head is due, stale or in flight. A piece is dropped only when the head is later than the current subfield.
+     - test=errors
+   * - C3
+     - With lane 1 stalled, marker s+1 can be accepted on lane 0 before the last half of s on lane 1, so the sequencer writes that half in the wrong subfield, or the wrong field at a field start.
+     - high
+     - Each marker is a barrier across both lanes, enforced by epoch numbers at the output buffers without a cycle of cost when both lanes are ready.
+     - test=barrier
+   * - C4
+     - A folded sliver and an ordinary far half with phase 1 have the same queue word, and a north half, a north-west piece and a north-east piece look alike in NS, yet the tag must give the piece kind.
+     - high
+     - The word's shape bits hold the piece kind (with a folded code), the phase and the overlap flag, decoded on release.
+     - test=corners (piece kinds); the sliver-merge change's tests (folded code)
+   * - C5
+     - A field of 44 columns with cuts on every line in every row needs 45 records. With 40, each line's record is replaced before the next row returns to it, so its phase restarts, while 48 records would keep it.
+     - high
+     - A backing array holds the end and phase of every replaced record, by line, and restores them in the miss stall.
+     - test=fields

@@ -1,0 +1,691 @@
+==========================
+shrew-sbc specification
+==========================
+
+shrew-sbc is the subfield boundary butting corrector of a single-column VSB mask writer's data path. It accepts one 64-bit shot record per cycle from the fracture engine, cuts every rectangle that crosses the east or north boundary of its subfield into two pieces with an interlocked overlap, parks the pieces that belong to a subfield not yet written in SRAM queues, and releases them when the writer reaches their subfield. Every record is then corrected against a calibration grid and the stage drift and leaves on one of two output lanes to the deflection sequencer.
+
+The block is a single hardened level, top module ``shrew_sbc``, built in sky130 with sky130_fd_sc_hd cells and nine sky130_sram_macros. It runs at 82 MHz (12.195 ns) on ``core_clk``, with an APB register block on an asynchronous 50 MHz ``apb_clk``. The ports and registers are specified in the interface description (doc/interface.rst).
+
+Record formats
+==============
+
+Shot record
+-----------
+
+A shot record is 64 bits. Coordinates are in address units, relative to the lower-left corner of the current field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - x
+     - lower-left corner, east coordinate
+   * - 31:16
+     - y
+     - lower-left corner, north coordinate
+   * - 43:32
+     - w
+     - width
+   * - 55:44
+     - h
+     - height
+   * - 59:56
+     - shape
+     - 0 rectangle, 1 to 4 the VSB triangles, 15 marker, 5 to 14 reserved
+   * - 63:60
+     - dose
+     - dose class
+
+Marker record
+-------------
+
+A record with shape 15 is a marker. The fracture engine sends a marker before the shots of every subfield, empty subfields included, in raster order (rows from south to north, each row from west to east). A field-start marker opens a new field, and fields follow the same raster order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - subfield column
+   * - 21:16
+     - subfield row
+   * - 37:32
+     - field column (field-start markers)
+   * - 49:44
+     - field row (field-start markers)
+   * - 59:56
+     - 15
+   * - 60
+     - field start
+   * - all others
+     - ignored, forwarded unchanged
+
+The field column and row of a field-start marker are what the merge compares with the target field of a parked field-queue piece. On an ordinary marker they are ignored. A field-start marker also sets the subfield position, which is normally (0, 0).
+
+A shot belongs to the subfield of its lower-left corner, so it can cross only that subfield's east boundary, its north boundary, or both. The block does not check that the lower-left corner lies inside the current subfield.
+
+Grid and classification
+=======================
+
+The subfield pitch ``P`` (12 bits), the number of subfield columns ``C`` and rows ``R`` of a field (1 to 64 each) come from the settings. Subfield (c, r) covers x from c·P to (c+1)·P and y from r·P to (r+1)·P. Its east edge is ``E = (c+1)·P`` and its north edge ``N = (r+1)·P``, both taken as 17-bit values. The east edge of column C−1 is the east field edge, and the north edge of row R−1 is the north field edge.
+
+Each shot is classified against the current subfield (the one named by the last marker):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - result
+   * - x + w > E and y + h > N
+     - corner
+   * - x + w > E only
+     - straddling east
+   * - y + h > N only
+     - straddling north
+   * - neither
+     - interior
+
+The sums are 17 bits wide. A shot that ends exactly on a boundary is interior.
+
+Input errors
+------------
+
+Each of the following is counted in its own status counter and sets the sticky input-error flag. Except where stated, the record is passed whole as an interior record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - condition
+     - handling
+   * - oversized
+     - w > P or h > P
+     - passed whole
+   * - straddling triangle
+     - shape 1 to 4, not interior
+     - passed whole
+   * - reserved shape
+     - shape 5 to 14
+     - passed whole
+   * - second corner
+     - a corner shot while a north-east piece of the same subfield waits in the hold register
+     - cut as usual, and its north-east piece is dropped
+
+Oversized takes precedence over the other two errors. Only rectangles are ever cut.
+
+Seam tracker
+============
+
+Records
+-------
+
+The seam tracker keeps one record for each boundary line of the current field that can still be cut: each vertical grid line (the line east of column c, key ``{0, c}``) and the north line of the current row (key ``{1, r}``). The number of records is the parameter ``TRACKER_ENTRIES`` (40, accepted 32 to 48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - valid
+     - 1
+     - record in use
+   * - key
+     - 7
+     - line key
+   * - end
+     - 16
+     - end of the last cut on the line, along the line
+   * - phase
+     - 1
+     - overlap phase of the last cut
+   * - age
+     - 6
+     - recency rank, 0 for the most recently cut
+
+A cut on a vertical line runs along y from y to y + h. A cut on the north line runs along x from x to x + w. Ends are taken modulo 2^16.
+
+The phase rule
+--------------
+
+A cut continues the last seam on its line when its start equals the record's end. The new phase is then the inverse of the record's phase. Otherwise the seam restarts, and the phase is 0. A line without a record, and a line whose record was cleared, restarts at phase 0.
+
+Phase 0 gives the overlap to the near piece (west or south of the line) and phase 1 to the far piece.
+
+One cut per cycle
+-----------------
+
+A shot looks up its line, applies the phase rule and writes the record back in the same cycle, so that the next record in the following cycle sees the update. On every write the record's end becomes the cut's end, its phase the new phase, its age 0, and the age of every valid record younger than it rises by one. A newly allocated record counts as older than every valid record.
+
+Misses, replacement and the backing array
+-----------------------------------------
+
+A 65-entry backing array, indexed by line (the 64 vertical lines and the current north line), keeps the end and phase of records that have been replaced. Each backing entry has a valid bit.
+
+* A miss whose line has no valid backing entry takes the lowest-numbered free record in the same cycle, with no stall.
+* A miss into a full table, or a miss whose line has a valid backing entry, stalls the tracker for one cycle. In the stall cycle the record with the largest age is replaced if the table is full, and its end and phase are written to the backing array under its own line. The shot's line then takes the freed record (or the lowest-numbered free record), loaded from its backing entry if that entry is valid, whose valid bit is cleared, and the shot's cut is applied to it with the phase rule. The operation therefore completes in the second cycle, and the next record enters the tracker one cycle late.
+
+Replacement costs one cycle and never changes a phase, so the number of records affects only stalls.
+
+Row and field rules
+-------------------
+
+* A marker whose row differs from the current row retires the previous row's north-line record and its backing entry, and the age of every valid record older than the retired one falls by one.
+* A field-start marker clears every record and every backing entry.
+* Markers perform no lookup.
+
+A field of C columns therefore needs C + 1 records to run without replacement. With 40 records, fields of up to 39 columns never stall in the tracker.
+
+Corner shots
+------------
+
+A corner shot occupies the tracker for two cycles. The first looks up its vertical line (the east phase ``pe``), and the second its north line (the north phase ``pn``). Either lookup may add its own stall cycle. The input accepts no record while the corner occupies the tracker, so a corner costs one input cycle beyond an ordinary shot.
+
+Splitter
+========
+
+Halves
+------
+
+The overlap ``V`` (4 bits) comes from the settings. A shot straddling east with phase p is cut at ``X = E``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - piece
+     - x
+     - width
+     - y, h
+   * - near (west)
+     - x
+     - X − x + (p = 0 ? V : 0)
+     - unchanged
+   * - far (east)
+     - X − (p = 1 ? V : 0)
+     - x + w − X + (p = 1 ? V : 0)
+     - unchanged
+
+A shot straddling north is cut at ``Y = N`` in the same way, with y and h in place of x and w. The near piece is live and goes to the merge. The far piece goes to the queue of its boundary.
+
+Corner pieces
+-------------
+
+A corner shot is cut at X and Y into four pieces: south-west (live), south-east, north-west and north-east. Each piece's extent across the vertical seam follows ``pe`` and across the horizontal seam ``pn``, as for halves. The splitter handles a corner in two cycles:
+
+#. The south-west piece (live) and the north-west piece (to the north queue). The splitter forms both overlap variants of each and selects with ``pn`` from the tracker's compare in the corner's second tracker cycle. This select leaves the tracker loop and does not feed back into it.
+#. The south-east piece (to the east queue) and the north-east piece (to the hold register).
+
+The north-east piece waits in a one-entry hold register and is enqueued in the cycle in which the next marker leaves the router. A marker writes no other queue entry, and the north-east target follows every target of the subfield's other pieces in its queue, so queue order stays target order. If the hold register still holds a piece that is not enqueued in the same cycle, the new north-east piece is dropped and counted as a second corner.
+
+Queues of the pieces
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - piece
+     - queue
+     - target
+   * - far east half, south-east piece
+     - ES, or EF at the east field edge
+     - (c+1, r), or (0, r) of the next field east
+   * - far north half, north-west piece
+     - NS, or NF at the north field edge
+     - (c, r+1), or (c, 0) of the next field north
+   * - north-east piece
+     - NS; EF if only the east boundary is a field edge; NF if the north boundary is a field edge
+     - (c+1, r+1); (0, r+1) of the next field east; (c+1, 0) of the next field north, or (0, 0) of the field north-east when both boundaries are field edges
+
+Live records
+------------
+
+Interior shots, shots passed whole after an error, near halves, south-west pieces and markers are live. They go from the router to the merge in input order.
+
+Boundary queues
+===============
+
+Queue word
+----------
+
+Each queue is a FIFO of 64-bit words in target order, stored across a low macro (bits 31:0) and a high macro (bits 63:32). The coordinate that the boundary fixes (x in ES and EF, y in NS and NF) is not stored. It is rebuilt on release from the target and the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - free coordinate
+     - y in ES and EF, x in NS and NF
+   * - 27:16
+     - w
+     -
+   * - 39:28
+     - h
+     -
+   * - 43:40
+     - dose
+     -
+   * - 45:44
+     - kind
+     - 0 far half, 1 corner piece beside the other seam's near side (south-east in an east queue, north-west in a north queue), 2 north-east piece, 3 folded whole piece (no seam; used only after the sliver-merge change)
+   * - 46
+     - phase
+     - the lane tag's phase bit: the seam's phase for a half, the vertical seam's phase for a corner piece
+   * - 47
+     - overlap
+     - the piece carries an overlap on some seam (the lane tag's dose bit)
+   * - 53:48
+     - target column
+     - subfield column (0 in EF)
+   * - 59:54
+     - target row
+     - subfield row; in NF, the column of the target field
+   * - 63:60
+     - offset
+     - target boundary minus the fixed coordinate (0 or V in this revision)
+
+Only rectangles are parked, so the shape field is not stored. The release logic restores shape 0.
+
+On release the fixed coordinate is rebuilt as ``target column · P − offset`` (east queues) or ``target row · P − offset`` (north queues, with target row 0 in NF), modulo 2^16. A field-queue piece that carries the overlap therefore has a negative coordinate in its own field, which is where it lies.
+
+Depths and pair tag
+-------------------
+
+ES and NS hold 256 words, EF and NF 512. The pair tag of a parked piece is its queue number (ES 0, NS 1, EF 2, NF 3) and its slot address. The live half leaves with the tag of the slot that its partner went to. A slot is rewritten only after its word has left, because the queue is a FIFO.
+
+Enqueue path
+------------
+
+The router writes a far piece into the queue's enqueue register, placed beside the queue's macros, at the end of the router cycle. The macros take the address and data from that register at the next rising edge, and the queue's write pointer advances at the same edge. At most one word is enqueued per cycle over all queues.
+
+The merge keeps each queue's occupancy: it rises when the router enqueues and falls when the merge pops or drains a head, so a word in flight is always counted.
+
+Full queue
+----------
+
+A far piece whose queue is full (occupancy at the depth) stalls the router while that queue's head is due now, stale, or not yet in the head buffer, because the queue then drains without further input. It is dropped, and counted, only when the queue's head is valid and later than the current subfield. A drop sets the sticky overflow flag.
+
+Head buffers
+------------
+
+Each queue has an eight-entry head buffer in flops beside the merge. A refill read is issued on the macros' read port when the macros hold a word that has not been read and the head buffer has a free entry not yet claimed by a read in flight. The read data is taken by capture registers at the macro outputs one cycle after the read, then passes one transport register (ES, NS) or two (EF, NF) and is written into the head buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ES, NS
+     - EF, NF
+   * - read address taken by the macros
+     - edge k
+     - edge k
+   * - capture register loaded
+     - k+1
+     - k+1
+   * - transport registers loaded
+     - k+2
+     - k+2, k+3
+   * - head buffer written
+     - k+3
+     - k+4
+
+A head buffer entry freed at edge j can be claimed by a read taken at edge j+1, so a slot returns in five cycles (ES, NS) or six (EF, NF), and eight entries sustain one pop per cycle from any queue.
+
+Merge
+=====
+
+Position
+--------
+
+The merge keeps the current position S: the field column and row and the subfield column and row of the last marker that passed it. After reset S is subfield (0, 0) of field (0, 0). Subfields are ordered by row, then column.
+
+For EF and NF the merge also keeps an old-entry count. When a field-start marker passes, EF's count is set to EF's occupancy. When a field-start marker with a new field row passes, NF's count is set to NF's occupancy. Each count falls by one with every pop or drain of its queue while it is above zero. A head is old while its queue's count is above zero.
+
+Head status
+-----------
+
+Each valid head is due, stale or later. Without a marker waiting at the merge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - due
+     - stale
+     - later
+   * - ES, NS
+     - target = S
+     - target < S
+     - target > S
+   * - EF, old
+     - target = S
+     - target < S
+     - target > S
+   * - EF, not old
+     - never
+     - never
+     - always
+   * - NF, old, target field column = field column of S
+     - (target column, 0) = S
+     - (target column, 0) < S
+     - (target column, 0) > S
+   * - NF, old, other target field column
+     - never
+     - below S's field column
+     - above S's field column
+   * - NF, not old
+     - never
+     - never
+     - always
+
+When a marker M waits at the merge, a head that would be later than S but lies before M is stale:
+
+* Ordinary marker M: the same table with M in place of S decides stale against later, for ES, NS, old EF and old NF heads whose target field column is S's. Heads due at S stay due.
+* Field-start marker M: every ES and NS head is stale, and every old EF head. A head of EF that is not old is later if M's field is the east neighbour of S's field (same field row, field column one higher), and stale otherwise. An old NF head is stale unless M is in S's field row and the head's target field column is at least M's. An NF head that is not old is later if M is in S's field row, or in the next field row with a target field column at least M's, and stale otherwise.
+
+Choice in each cycle
+--------------------
+
+The router's live record L, when present, competes with the four heads. Lane order below is the merge's output, before the corrector.
+
+#. Every stale head is popped and drained (discarded), one per queue per cycle, and counted in its queue's stale counter. Draining sets the sticky stale flag.
+#. If L is a marker, it passes when lane 0 has a credit and every queue is either empty by its occupancy or has a valid head that is later than M. It then goes to lane 0, lane 1 is left empty in that cycle, and S becomes M.
+#. If L is a shot record, it goes to lane 0 when lane 0 has a credit.
+#. Lane 1 takes the first due head in the order ES, NS, EF, NF, when lane 1 has a credit and no marker passes in the cycle.
+#. Lane 0 takes the next due head in the same order (a different queue) when lane 0 has a credit and L is absent or is a marker that does not pass.
+
+A due head is never sent while the marker after its subfield is passing, so a piece never leaves after the marker that ends its subfield. A stale head is drained at once, so no ordering fault can block a queue for good. The marker of s+1 cannot pass while any piece counted for s is in flight.
+
+Release
+-------
+
+A released piece gets its fixed coordinate rebuilt, shape 0, and its lane tag: its own pair tag, its piece kind (far half, south-east, north-west or north-east from the word's kind and queue, and whole for kind 3), and the phase and overlap bits of its word.
+
+A piece carries an overlap when it lies on the side of a seam that the phase gives the overlap to: a near piece or a south-west piece with phase 0, a far piece with phase 1, and a corner piece when either of its seams gives it one (south-west: pe = 0 or pn = 0; south-east: pe = 1 or pn = 0; north-west: pe = 0 or pn = 1; north-east: pe = 1 or pn = 1).
+
+Corrector
+=========
+
+Each lane corrects every record that it carries, in four stages. Lane 0 reads the calibration grid on the grid macro's port 0 and lane 1 on port 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 8
+     - record from the merge; fixed coordinate rebuilt for released pieces; grid address presented to the macro
+   * - 9
+     - macro read in flight
+   * - 10
+     - read data in the capture registers; slope times the fine coordinate
+   * - 11
+     - offset added, correction applied across the seam, dose factor, stage drift
+
+Grid point
+----------
+
+A calibration point is 32 bits: offset in bits 15:0 and slope in bits 31:16, both signed. A piece cut at a vertical seam (near and far east halves, and every corner piece) reads point ``{0, y[15:8]}`` and is corrected in x. A piece cut at a horizontal seam reads ``{1, x[15:8]}`` and is corrected in y. Here x and y are the piece's own coordinates after the cut.
+
+The correction is ``offset + ((slope · f) >>> 8)``, with f the 8 low bits of the seam coordinate (y[7:0] or x[7:0]) as an unsigned number, the product signed and 24 bits wide, and the sum taken modulo 2^16. Corner pieces are corrected across their vertical seam only, because each record reads one point.
+
+Interior and whole records and markers read no point.
+
+Dose factor and drift
+---------------------
+
+A piece that carries an overlap gets its dose class adjusted by the signed dose adjustment of the settings, saturated to 0 to 15. Every shot record, cut or not, then gets the signed stage drift added to x and y, modulo 2^16. Markers pass the corrector unchanged.
+
+Calibration writes
+------------------
+
+A calibration write from the APB domain uses the grid's port 0. It is performed in the first cycle in which lane 0's stage 8 presents no grid read and lane 1's stage 8 does not read the same point. Reads presented before that cycle return the old point and later reads the new one.
+
+Output lanes
+============
+
+Credits and buffers
+-------------------
+
+Each lane ends in a six-entry output buffer with registered valid, data and tag. The merge sends a record to a lane only with a credit: the buffer's free entries less the lane's records in stages 8 to 11. A record written into the buffer at edge k can be presented in the following cycle.
+
+Marker barrier
+--------------
+
+Markers are barriers across both lanes. The merge gives every record an epoch number (4 bits): a marker carries the epoch that it opens, and every other record the epoch of the last marker before it.
+
+* A marker of epoch e is presented on lane 0 only when no lane-1 record of epoch e−1 (modulo 16) is left in lane 1's stages 8 to 11 or its output buffer after the current cycle. A record accepted in the current cycle counts as gone.
+* A lane-1 record of epoch e is presented only when the last marker accepted on lane 0 has epoch e, counting a marker accepted in the current cycle. After reset that epoch is 0, and the first marker opens epoch 1.
+
+Both conditions are evaluated for the next cycle, because valid is a register. Records of epochs before e−1 cannot remain when a marker of epoch e reaches the head of lane 0, since the marker of e−1 waited for them.
+
+Lane 0 carries live records, markers and released pieces in the merge's order. With both lanes ready and equal stage counts, the barrier costs no cycle, because the merge never sends a marker and a lane-1 record in the same cycle.
+
+Lane tag
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - slot address of the pair tag
+   * - 10:9
+     - queue of the pair tag (ES 0, NS 1, EF 2, NF 3)
+   * - 13:11
+     - piece kind: 0 whole record, 1 near half, 2 far half, 3 south-west, 4 south-east, 5 north-west, 6 north-east, 7 marker
+   * - 14
+     - seam phase (the vertical seam's phase for corner pieces)
+   * - 15
+     - dose factor applied (the piece carries an overlap)
+
+A near half carries the tag of its far half's slot, and a south-west piece that of its north-west piece. Whole records and markers carry 0 in bits 10:0 and 14.
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+   * - 1
+     - input buffer (two entries, registered ``shot_ready``)
+   * - 2
+     - classifier: marker decode, edges of the current subfield
+   * - 3
+     - classifier: tests, keys, errors
+   * - 4
+     - seam tracker
+   * - 5
+     - splitter
+   * - 6
+     - router
+   * - 7
+     - merge (no register of its own; writes stage 8)
+   * - 8 to 11
+     - corrector lanes
+   * - 12
+     - output buffers
+
+``shot_ready`` is high while the input buffer holds fewer than two records. Stages 2 to 6 advance together, except that a tracker stall holds stages 2 to 4 and sends a bubble into stage 5. They hold when stage 6 cannot leave, which happens when the merge does not take its live record or the router stalls on a full queue.
+
+Stage rules
+-----------
+
+* A marker's edges are computed in stage 2. The edge, subfield and field registers that stage 3 uses are loaded when the marker moves from stage 2 to stage 3, so the next record sees them.
+* Settings are read in the cycle in which a stage uses them.
+* The tracker registers the phase of each cut into stage 5.
+* A corner's first tracker operation (vertical line) ends at an edge at which its first part (south-west and north-west pieces) enters stage 5 while the corner stays in stage 4 for its second operation (north line). The first part leaves stage 5 at the edge at which the second operation completes, using ``pn`` from that cycle, and the second part (south-east and north-east pieces) enters stage 5 at that edge. While the second operation stalls, the first part holds in stage 5 and stage 6 receives a bubble.
+* The router's full-queue rule judges heads against S, not against a marker waiting at the merge.
+* A record in stage 6 leaves when its live record, if any, is taken by the merge and its far piece, if any, is enqueued or dropped.
+
+Latency
+-------
+
+A shot accepted at edge e with nothing ahead of it is in stage 2 after edge e+1, reaches stage 8 at edge e+6 and the output buffer at edge e+10, and is accepted at edge e+11 if the lane is ready. Live records therefore leave 11 cycles after entry without contention, within the 16-cycle limit of the requirements.
+
+Throughput
+----------
+
+One interior or straddling shot, or marker, is accepted in each cycle while both lanes are ready, fields have at most ``TRACKER_ENTRIES − 1`` columns, and no queue head is due faster than one lane can drain it. A corner shot takes two cycles, and a tracker stall one more.
+
+Settings and status
+===================
+
+Settings (pitch, field size, overlap, dose adjustment, drift) are written in the APB domain and copied to shadow registers in the core. The calibration grid is written through the APB domain. Status counters live in the core and are copied to the APB domain.
+
+Crossings
+---------
+
+Every crossing uses a four-phase request and acknowledge handshake. The sender holds its payload while its request is high. The receiver passes the request through a two-flop synchronizer, and runs this sequence on its own clock:
+
+#. At the first edge at which the synchronized request is high and the receiver is idle, the payload is copied into a capture register.
+#. At each of the next three edges the synchronized request is sampled. If it is low at any of them, the transfer is dropped and the receiver returns to idle.
+#. At the third of those edges, with the request still high, the capture register is committed and the acknowledge rises.
+#. When the synchronized request falls, the acknowledge falls.
+
+The sender lowers its request when its synchronized acknowledge is high, and starts a new transfer only after the acknowledge has fallen. A transfer cut by a reset on either side is dropped and both sides return to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - sender
+     - payload
+     - commit
+   * - settings
+     - APB
+     - all settings
+     - shadow registers
+   * - calibration
+     - APB
+     - point address and data
+     - pending write, performed as above; acknowledged once written
+   * - status
+     - core
+     - all counters and flags
+     - APB status copy
+
+The status channel repeats continuously while both domains are out of reset, so the APB copy is at most one round trip old.
+
+APB block
+---------
+
+The APB block decodes an access in its setup cycle and loads ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` at the edge that ends it, so an access without wait states completes in its first access cycle. A write takes effect at the edge at which the access completes. An access that must wait keeps ``apb_pready`` low and is decoded again in each access cycle until it can complete, and its response is then loaded at the end of that cycle. ``apb_pready`` is high for exactly one cycle per access.
+
+A settings transfer starts, in the cycle after its cause, when a settings or CTRL write has completed since the last transfer started, or when the synchronized settings wanted is high, and no transfer is in flight. The payload is the three settings registers and the clear bit, which a CTRL write with bit 0 set inverts. The core clears its counters and sticky flags when it commits a clear bit that differs from the last one it committed. A transfer is in flight from its request until its synchronized acknowledge has fallen.
+
+A CAL_DATA write starts a calibration transfer and waits until the synchronized acknowledge rises. The access then completes, the request falls and CAL_ADDR advances. The next access waits until the synchronized acknowledge has fallen. If the core is seen in reset while the write waits, the request falls and the access ends with ``apb_pslverr``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released through two-flop synchronizers on their own clocks. In test mode the synchronizers are bypassed and the reset pins act directly.
+
+While the core is in reset, ``shot_ready`` and both lane valids are low, the queues and head buffers are empty, the tracker and backing array are clear, and counters are zero. The calibration grid keeps its contents. After the core reset ends, the core asks for settings, the APB domain sends the current settings once without software action, and ``shot_ready`` stays low until they are committed.
+
+Two levels cross from the core to the APB domain through two-flop synchronizers: core alive (high from the first core edge after the reset synchronizer releases until the next core reset) and settings wanted (core alive and no settings committed since the core reset). The APB domain treats the core as in reset while its synchronized core alive is low, and starts a settings transfer whenever its synchronized settings wanted is high and no transfer is in flight.
+
+While the APB domain is in reset, ``apb_pready`` is low, its registers hold their reset values, and the core keeps its last settings. Settings are sent to the core again only after a settings write.
+
+Modes, scan and clock gating
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - core_clk 12.195 ns, apb_clk 20 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - both 50 ns (20 MHz)
+     - scan_en = 1, test_mode = 1
+
+The design is full scan, with nine chains: eight on core_clk (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on apb_clk (bit 8). No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL with the outputs tied low, and the chains are stitched by location after placement.
+
+Clock gates (sky130_fd_sc_hd__sdlclkp, test enable on scan_en) drive each queue's head buffer and pointers and each corrector lane's data registers. Valid bits stay on the free clock. While scan_en is high every macro's chip selects are held off.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port 0 (read-write)
+     - port 1 (read)
+   * - ES lo, ES hi, NS lo, NS hi
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - enqueue
+     - head refill
+   * - EF lo, EF hi, NF lo, NF hi
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - enqueue
+     - head refill
+   * - calibration grid
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - lane 0 read, calibration write
+     - lane 1 read
+
+The macros take address and control at the rising edge and give read data after the falling edge. Each read is taken by flops at the macro's outputs at the next rising edge, with no logic in between. Their Liberty views are typical only, so all macro timing at the slow and fast corners is an estimate resting on a 10% derate.
+
+Clocks and floorplan
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core_clk
+     - clk_core (north, centre)
+     - 12.195 ns
+     - data path, macros
+   * - apb_clk
+     - clk_apb (west)
+     - 20 ns
+     - APB registers
+
+The die is a strip of about 4.5:1 between the fracture engine (north) and the sequencer (south), sized for 45% starting utilization. The nine macros stand in one row across the middle, turned 90 degrees so that their two ports face channels on either side, from west to east NF, NS, calibration grid, ES, EF. Channels lie on both sides of every macro, two of about 250 um beside the calibration grid for the live path and the corrector lanes, and eight of about 115 um. The band north of the row holds the input registers, classifier, tracker and splitter near the centre, with the tracker in a guided region of about 480 by 210 um over the calibration grid. The band south of the row holds the head buffers and merge at the centre, the corrector lanes in the central channels, and the output buffers under the lane pins. The APB block and the synchronizers sit at the west end.
+
+Derivation of sizes and margins
+===============================
+
+Tracker
+-------
+
+Each record is 31 bits, so 40 records take 1,240 flops. The backing array adds 65 entries of 18 bits. The requirements' phase carry-over, with fields of up to 64 columns, needs every vertical line's state to survive replacement, so the backing array covers all 64 lines and the north line.
+
+Head buffers
+------------
+
+A refill takes five or six cycles from a freed entry to its reuse. Eight entries cover six cycles with two to spare, so one queue can feed a lane at one piece per cycle.
+
+Output buffers
+--------------
+
+A credit returns six cycles after the merge spends it (four corrector stages, one cycle in the buffer, one to return), so six entries sustain one record per cycle per lane.
+
+Timing budget
+-------------
+
+At ss (1.60 V, 100 C), 12.195 ns loses 0.35 ns of uncertainty, about 1.1 ns of scan-flop clock-to-output and setup, and 5% derate, leaving about 10 ns per stage. Macro read data arrives about 6.7 ns after the rising edge and leaves about 4.7 ns to its capture register. Buffered wire costs about 1 ns per mm at ss. The enqueue register and the head-refill transport registers cover the distance from the centre to the queues at the ends of the row. The tracker loop is held to at least 1 ns of routed slack for the sliver-merge change.
+
+Late change provisions
+======================
+
+The sliver-merge change folds a piece narrower than a 4-bit threshold into the other piece and records no seam. The threshold field of the SEAM register is reserved and reads zero in this revision. The queue word's kind code 3 and offset field already carry a folded piece, so the queues and the release logic do not change.
