@@ -167,7 +167,7 @@ Misses, replacement and the backing array
 A 65-entry backing array, indexed by line (the 64 vertical lines and the current north line), keeps the end and phase of records that have been replaced. Each backing entry has a valid bit.
 
 * A miss whose line has no valid backing entry takes the lowest-numbered free record in the same cycle, with no stall.
-* A miss into a full table, or a miss whose line has a valid backing entry, stalls the tracker for one cycle. In the stall cycle the record with the largest age is replaced if the table is full, and its end and phase are written to the backing array under its own line. The shot's line then takes the freed record (or the lowest-numbered free record), loaded from its backing entry if that entry is valid, whose valid bit is cleared, and the shot's cut is applied to it with the phase rule. The operation therefore completes in the second cycle, and the next record enters the tracker one cycle late.
+* A miss into a full table, or a miss whose line has a valid backing entry, takes two cycles. In the first, if the table is full, the record with the largest age is freed and its end and phase are written to the backing array under its own line. In the second, the shot's line takes the lowest-numbered free record, loaded from its backing entry if that entry is valid (its valid bit is then cleared), and the shot's cut is applied to it with the phase rule. The next record enters the tracker one cycle late.
 
 Replacement costs one cycle and never changes a phase, so the number of records affects only stalls.
 
@@ -238,7 +238,7 @@ Queues of the pieces
      - (c, r+1), or (c, 0) of the next field north
    * - north-east piece
      - NS; EF if only the east boundary is a field edge; NF if the north boundary is a field edge
-     - (c+1, r+1); (0, r+1) of the next field east; (c+1, 0) of the next field north, or (0, 0) of the field north-east when both boundaries are field edges
+     - (c+1, r+1); (0, r+1) of the next field east; (c+1, 0) of the next field north, or (0, 0) of the field north-east when both boundaries are field edges, with its free coordinate x taken as x − E (modulo 2^16, where E = C·P is the east field edge) so that it lies in that field
 
 Live records
 ------------
@@ -345,7 +345,7 @@ Position
 
 The merge keeps the current position S: the field column and row and the subfield column and row of the last marker that passed it. After reset S is subfield (0, 0) of field (0, 0). Subfields are ordered by row, then column.
 
-For EF and NF the merge also keeps an old-entry count. When a field-start marker passes, EF's count is set to EF's occupancy. When a field-start marker with a new field row passes, NF's count is set to NF's occupancy. Each count falls by one with every pop or drain of its queue while it is above zero. A head is old while its queue's count is above zero.
+For EF and NF the merge also keeps an old-entry count. When a field-start marker passes, EF's count is set to EF's occupancy after that edge, which includes a north-east piece that the same marker enqueues. When a field-start marker with a new field row passes, NF's count is set in the same way. Each count falls by one with every pop or drain of its queue while it is above zero. A head is old while its queue's count is above zero.
 
 Head status
 -----------
@@ -395,7 +395,7 @@ Choice in each cycle
 The router's live record L, when present, competes with the four heads. Lane order below is the merge's output, before the corrector.
 
 #. Every stale head is popped and drained (discarded), one per queue per cycle, and counted in its queue's stale counter. Draining sets the sticky stale flag.
-#. If L is a marker, it passes when lane 0 has a credit and every queue is either empty by its occupancy or has a valid head that is later than M. It then goes to lane 0, lane 1 is left empty in that cycle, and S becomes M.
+#. If L is a marker, it passes when lane 0 has a credit and every queue is either empty by its occupancy or has a valid head whose status is later under M (its target is M's subfield or after it). It then goes to lane 0, lane 1 is left empty in that cycle, and S becomes M.
 #. If L is a shot record, it goes to lane 0 when lane 0 has a credit.
 #. Lane 1 takes the first due head in the order ES, NS, EF, NF, when lane 1 has a credit and no marker passes in the cycle.
 #. Lane 0 takes the next due head in the same order (a different queue) when lane 0 has a credit and L is absent or is a marker that does not pass.
@@ -486,7 +486,7 @@ Lane tag
    * - 15
      - dose factor applied (the piece carries an overlap)
 
-A near half carries the tag of its far half's slot, and a south-west piece that of its north-west piece. Whole records and markers carry 0 in bits 10:0 and 14.
+A near half carries the tag of its far half's slot, and a south-west piece that of its north-west piece. When the far piece is dropped at a full queue, its live partner still carries the slot that the piece would have taken. Whole records and markers, including a released folded piece, carry 0 in bits 10:0 and 14.
 
 Pipeline and latency
 ====================
@@ -552,7 +552,7 @@ Every crossing uses a four-phase request and acknowledge handshake. The sender h
 #. At the third of those edges, with the request still high, the capture register is committed and the acknowledge rises.
 #. When the synchronized request falls, the acknowledge falls.
 
-The sender lowers its request when its synchronized acknowledge is high, and starts a new transfer only after the acknowledge has fallen. A transfer cut by a reset on either side is dropped and both sides return to idle.
+The sender lowers its request at the first edge at which its synchronized acknowledge is high, returns to idle at the first edge at which it is low, and can raise a new request at the following edge. A reset of the receiver drops the receiver's side only: the sender keeps its request and payload, and the transfer completes after the receiver's reset ends. The APB domain drops its own settings and calibration transfers while it sees the core in reset, and sends the settings again when the core wants them.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +591,8 @@ Resets
 ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released through two-flop synchronizers on their own clocks. In test mode the synchronizers are bypassed and the reset pins act directly.
 
 While the core is in reset, ``shot_ready`` and both lane valids are low, the queues and head buffers are empty, the tracker and backing array are clear, and counters are zero. The calibration grid keeps its contents. After the core reset ends, the core asks for settings, the APB domain sends the current settings once without software action, and ``shot_ready`` stays low until they are committed.
+
+Status events (input records, errors, replacements, restores, drops and stale drains) are counted at the edge after the edge at which they occur. Counters stop at 0xFFFF.
 
 Two levels cross from the core to the APB domain through two-flop synchronizers: core alive (high from the first core edge after the reset synchronizer releases until the next core reset) and settings wanted (core alive and no settings committed since the core reset). The APB domain treats the core as in reset while its synchronized core alive is low, and starts a settings transfer whenever its synchronized settings wanted is high and no transfer is in flight.
 
