@@ -219,7 +219,7 @@ A corner shot is cut at X and Y into four pieces: south-west (live), south-east,
 #. The south-west piece (live) and the north-west piece (to the north queue). The splitter forms both overlap variants of each and selects with ``pn`` from the tracker's compare in the corner's second tracker cycle. This select leaves the tracker loop and does not feed back into it.
 #. The south-east piece (to the east queue) and the north-east piece (to the hold register).
 
-The north-east piece waits in a one-entry hold register and is enqueued in the cycle in which the next marker leaves the router. A marker writes no other queue entry, and the north-east target follows every target of the subfield's other pieces in its queue, so queue order stays target order. If the hold register still holds a piece that is not enqueued in the same cycle, the new north-east piece is dropped and counted as a second corner.
+The north-east piece travels with the second part into stage 6 and enters a one-entry hold register at the edge at which that part leaves the router. It is enqueued in the cycle in which the next marker leaves the router. A marker writes no other queue entry, and the north-east target follows every target of the subfield's other pieces in its queue, so queue order stays target order. If the hold register is still full when the second part leaves the router, the new north-east piece is dropped and counted as a second corner.
 
 Queues of the pieces
 --------------------
@@ -515,7 +515,7 @@ Pipeline and latency
    * - 12
      - output buffers
 
-``shot_ready`` is high while the input buffer holds fewer than two records. Stages 2 to 6 advance together, except that a tracker stall holds stages 2 to 4 and sends a bubble into stage 5. They hold when stage 6 cannot leave, which happens when the merge does not take its live record or the router stalls on a full queue.
+``shot_ready`` is high while the input buffer holds fewer than two records. A one-entry skid register stands between stage 5 and stage 6. Stages 2 to 5 advance together while the skid register is empty, except that a tracker stall holds stages 2 to 4 and sends a bubble into stage 5. Stage 6 cannot leave when the merge does not take its live record or the router stalls on a full queue. Stage 6 is loaded, when it is empty or leaves, from the skid register if that is full and otherwise from stage 5. When stage 6 holds and stage 5 advances, the record from stage 5 goes into the skid register, and stages 2 to 5 then hold until stage 6 has taken it. The merge's late decision therefore reaches only stage 6 and the skid register.
 
 Stage rules
 -----------
@@ -524,6 +524,7 @@ Stage rules
 * Settings are read in the cycle in which a stage uses them.
 * The tracker registers the phase of each cut into stage 5.
 * A corner's first tracker operation (vertical line) ends at an edge at which its first part (south-west and north-west pieces) enters stage 5 while the corner stays in stage 4 for its second operation (north line). The first part leaves stage 5 at the edge at which the second operation completes, using ``pn`` from that cycle, and the second part (south-east and north-east pieces) enters stage 5 at that edge. While the second operation stalls, the first part holds in stage 5 and stage 6 receives a bubble.
+* Nothing in stages 2 to 5, the tracker included, changes in a cycle in which the skid register is full at its start.
 * The router's full-queue rule judges heads against S, not against a marker waiting at the merge.
 * A record in stage 6 leaves when its live record, if any, is taken by the merge and its far piece, if any, is enqueued or dropped.
 

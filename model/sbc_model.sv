@@ -106,6 +106,7 @@ module sbc_model
     logic        has_far;
     logic [1:0]  far_queue;
     logic [63:0] far_word;
+    logic        has_ne;
     logic [1:0]  ne_queue;
     logic [63:0] ne_word;
   } routed_t;
@@ -347,6 +348,7 @@ module sbc_model
     end else begin
       // south-east parked, north-east held until the next marker
       result.has_far = 1'b1;
+      result.has_ne = 1'b1;
       result.far_queue = east_field ? QUEUE_EF : QUEUE_ES;
       result.far_word = queue_word(y, east_width[11:0], south_height[11:0], dose, WORD_CORNER_SIDE, east_phase,
                                    east_phase || !north_phase, east_field ? 6'd0 : column + 6'd1, row,
@@ -533,6 +535,8 @@ module sbc_model
   logic s4_stalled;
   logic s5_valid;
   split_t s5_entry;
+  logic skid_valid;
+  routed_t skid_entry;
   logic s6_valid;
   routed_t s6_entry;
 
@@ -778,7 +782,7 @@ module sbc_model
     else if (s6_entry.live) s6_leaves = marker_pass || live_take;
     else s6_leaves = !router_stall;
 
-    front_advance = s6_leaves;
+    front_advance = !skid_valid;
     s5_moves = !(s4_valid && s4_second && tracker_stall);
     front_shift = front_advance && (!s4_valid || (!tracker_stall && (!(s4_record.cut_east && s4_record.cut_north) || s4_second)));
   end
@@ -788,7 +792,25 @@ module sbc_model
   routed_t split_now;
   logic hold_load;
   assign split_now = split(s5_entry, tracker_phase, settings.overlap);
-  assign hold_load = front_advance && s5_valid && s5_moves && s5_entry.part == PART_SECOND;
+  assign hold_load = s6_valid && s6_leaves && s6_entry.has_ne;
+
+  // stage 6 and the skid register in front of it
+  logic s5_leaves;
+  assign s5_leaves = front_advance && s5_valid && s5_moves;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      skid_valid <= 1'b0;
+      s6_valid <= 1'b0;
+    end else if (s6_leaves) begin
+      s6_valid <= skid_valid || s5_leaves;
+      s6_entry <= skid_valid ? skid_entry : split_now;
+      skid_valid <= 1'b0;
+    end else if (s5_leaves) begin
+      skid_valid <= 1'b1;
+      skid_entry <= split_now;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -798,16 +820,11 @@ module sbc_model
       s4_second <= 1'b0;
       s4_stalled <= 1'b0;
       s5_valid <= 1'b0;
-      s6_valid <= 1'b0;
       place <= '0;
       tracker_row <= 6'd0;
       for (int i = 0; i < TRACKER_ENTRIES; i++) record_valid[i] <= 1'b0;
       for (int l = 0; l < LINES; l++) backing_valid[l] <= 1'b0;
     end else if (front_advance) begin
-      // stage 6
-      s6_valid <= s5_valid && s5_moves;
-      s6_entry <= split_now;
-
       // stage 5
       if (s4_valid && s4_second) begin
         if (!tracker_stall) begin
@@ -982,10 +999,10 @@ module sbc_model
         merge_epoch <= merge_epoch + 4'd1;
       end
       if (s6_valid && s6_leaves && marker_waiting) hold_valid <= 1'b0;
-      if (hold_load && !(hold_valid && !(s6_valid && s6_leaves && marker_waiting))) begin
+      if (hold_load && !hold_valid) begin
         hold_valid <= 1'b1;
-        hold_queue <= split_now.ne_queue;
-        hold_word <= split_now.ne_word;
+        hold_queue <= s6_entry.ne_queue;
+        hold_word <= s6_entry.ne_word;
       end
     end
   end
@@ -1215,7 +1232,7 @@ module sbc_model
     event_oversized = leaves && leaving.oversized;
     event_triangle = leaves && leaving.triangle;
     event_reserved = leaves && leaving.reserved_shape;
-    event_second_corner = hold_load && hold_valid && !(s6_valid && s6_leaves && marker_waiting);
+    event_second_corner = hold_load && hold_valid;
     event_replacement = front_advance && tracker_active && tracker_stall && tracker_full;
     event_restore = front_advance && tracker_active && !tracker_stall && !tracker_hit && s4_stalled
                  && backing_valid[tracker_line];

@@ -153,10 +153,9 @@ module sbc_front
   logic        split_far_present;
   logic [1:0]  split_far_queue;
   logic [63:0] split_far_word;
-  logic        hold_valid;
-  logic [1:0]  hold_queue;
-  logic [63:0] hold_word;
-  logic        hold_release;
+  logic        split_corner_present;
+  logic [1:0]  split_corner_queue;
+  logic [63:0] split_corner_word;
   logic        second_corner;
 
   sbc_splitter u_splitter (
@@ -186,11 +185,9 @@ module sbc_front
     .out_far_present       (split_far_present),
     .out_far_queue         (split_far_queue),
     .out_far_word          (split_far_word),
-    .hold_valid            (hold_valid),
-    .hold_queue            (hold_queue),
-    .hold_word             (hold_word),
-    .hold_release          (hold_release),
-    .second_corner         (second_corner)
+    .out_corner_present    (split_corner_present),
+    .out_corner_queue      (split_corner_queue),
+    .out_corner_word       (split_corner_word)
   );
 
   // stage 6
@@ -206,10 +203,9 @@ module sbc_front
     .in_far_present  (split_far_present),
     .in_far_queue    (split_far_queue),
     .in_far_word     (split_far_word),
-    .hold_valid      (hold_valid),
-    .hold_queue      (hold_queue),
-    .hold_word       (hold_word),
-    .hold_release    (hold_release),
+    .in_corner_present (split_corner_present),
+    .in_corner_queue (split_corner_queue),
+    .in_corner_word  (split_corner_word),
     .live_valid      (live_valid),
     .live            (live),
     .live_taken      (live_taken),
@@ -219,7 +215,8 @@ module sbc_front
     .next_slot       (next_slot),
     .queue_full      (queue_full),
     .queue_droppable (queue_droppable),
-    .overflow        (overflow)
+    .overflow        (overflow),
+    .second_corner   (second_corner)
   );
 
   // event pulses, registered toward the status counters

@@ -11,11 +11,9 @@ module sbc_router
   input  logic            in_far_present,
   input  logic [1:0]      in_far_queue,
   input  logic [63:0]     in_far_word,
-
-  input  logic            hold_valid,
-  input  logic [1:0]      hold_queue,
-  input  logic [63:0]     hold_word,
-  output logic            hold_release,
+  input  logic            in_corner_present,
+  input  logic [1:0]      in_corner_queue,
+  input  logic [63:0]     in_corner_word,
 
   output logic            live_valid,
   output live_t           live,
@@ -27,8 +25,20 @@ module sbc_router
   input  logic [3:0]      queue_full,
   input  logic [3:0]      queue_droppable,
 
-  output logic [3:0]      overflow
+  output logic [3:0]      overflow,
+  output logic            second_corner
 );
+
+  // skid register between stage 5 and stage 6
+  logic        skid_valid;
+  logic        skid_live_present;
+  live_t       skid_live;
+  logic        skid_far_present;
+  logic [1:0]  skid_far_queue;
+  logic [63:0] skid_far_word;
+  logic        skid_corner_present;
+  logic [1:0]  skid_corner_queue;
+  logic [63:0] skid_corner_word;
 
   // stage 6 record
   logic        stage6_valid;
@@ -37,22 +47,98 @@ module sbc_router
   logic        stage6_far_present;
   logic [1:0]  stage6_far_queue;
   logic [63:0] stage6_far_word;
+  logic        stage6_corner_present;
+  logic [1:0]  stage6_corner_queue;
+  logic [63:0] stage6_corner_word;
+
+  logic leave;
+  logic load;
+
+  // stages 2 to 5 move only while the skid register is empty, so the merge's decision stops here
+  assign advance = !skid_valid;
+  assign load = !stage6_valid || leave;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage6_valid <= 1'b0;
-    end else if (advance) begin
-      stage6_valid <= in_valid;
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      if (load) begin
+        skid_valid <= 1'b0;
+      end
+    end else if (in_valid && !load) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      stage6_live_present <= in_live_present;
-      stage6_live <= in_live;
-      stage6_far_present <= in_far_present;
-      stage6_far_queue <= in_far_queue;
-      stage6_far_word <= in_far_word;
+    if (!skid_valid && in_valid && !load) begin
+      skid_live_present <= in_live_present;
+      skid_live <= in_live;
+      skid_far_present <= in_far_present;
+      skid_far_queue <= in_far_queue;
+      skid_far_word <= in_far_word;
+      skid_corner_present <= in_corner_present;
+      skid_corner_queue <= in_corner_queue;
+      skid_corner_word <= in_corner_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage6_valid <= 1'b0;
+    end else if (load) begin
+      stage6_valid <= skid_valid || in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      if (skid_valid) begin
+        stage6_live_present <= skid_live_present;
+        stage6_live <= skid_live;
+        stage6_far_present <= skid_far_present;
+        stage6_far_queue <= skid_far_queue;
+        stage6_far_word <= skid_far_word;
+        stage6_corner_present <= skid_corner_present;
+        stage6_corner_queue <= skid_corner_queue;
+        stage6_corner_word <= skid_corner_word;
+      end else begin
+        stage6_live_present <= in_live_present;
+        stage6_live <= in_live;
+        stage6_far_present <= in_far_present;
+        stage6_far_queue <= in_far_queue;
+        stage6_far_word <= in_far_word;
+        stage6_corner_present <= in_corner_present;
+        stage6_corner_queue <= in_corner_queue;
+        stage6_corner_word <= in_corner_word;
+      end
+    end
+  end
+
+  // north-east hold register
+  logic        hold_valid;
+  logic [1:0]  hold_queue;
+  logic [63:0] hold_word;
+  logic        corner_leaves;
+  logic        hold_release;
+
+  assign corner_leaves = leave && stage6_corner_present;
+  assign second_corner = corner_leaves && hold_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (corner_leaves) begin
+      hold_valid <= 1'b1;
+    end else if (hold_release) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (corner_leaves && !hold_valid) begin
+      hold_queue <= stage6_corner_queue;
+      hold_word <= stage6_corner_word;
     end
   end
 
@@ -63,7 +149,6 @@ module sbc_router
   logic        blocked;
   logic        stall;
   logic        drop;
-  logic        leave;
 
   assign marker = stage6_live.is_marker;
   assign piece_valid = marker ? hold_valid : stage6_far_present;
@@ -82,7 +167,6 @@ module sbc_router
 
   assign live_valid = stage6_valid && stage6_live_present && !stall;
   assign leave = stage6_valid && !stall && (!stage6_live_present || live_taken);
-  assign advance = !stage6_valid || leave;
 
   // far piece to its queue
   assign enqueue_valid = leave && piece_valid && !drop;

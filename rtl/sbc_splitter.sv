@@ -31,12 +31,9 @@ module sbc_splitter
   output logic [1:0]  out_far_queue,
   output logic [63:0] out_far_word,
 
-  output logic        hold_valid,
-  output logic [1:0]  hold_queue,
-  output logic [63:0] hold_word,
-  input  logic        hold_release,
-
-  output logic        second_corner
+  output logic        out_corner_present,
+  output logic [1:0]  out_corner_queue,
+  output logic [63:0] out_corner_word
 );
 
   // stage 4 payload
@@ -315,29 +312,9 @@ module sbc_splitter
     end
   end
 
-  // north-east hold register
-  logic corner_arrives;
-  logic hold_kept;
-
-  assign corner_arrives = enable && stage5_valid && stage5_second;
-  assign hold_kept = hold_valid && !hold_release;
-  assign second_corner = corner_arrives && hold_kept;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (corner_arrives && !hold_kept) begin
-      hold_valid <= 1'b1;
-    end else if (hold_release) begin
-      hold_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (corner_arrives && !hold_kept) begin
-      hold_queue <= corner_queue;
-      hold_word <= north_east_word;
-    end
-  end
+  // north-east piece, held in the router until the next marker
+  assign out_corner_present = stage5_second;
+  assign out_corner_queue = corner_queue;
+  assign out_corner_word = north_east_word;
 
 endmodule
