@@ -32,7 +32,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Row 0 of a 39-column field fills 40 records with 39 vertical lines and its north line. Nothing retires the north line, so the first north cut of row 1 replaces a vertical line and the phases restart from then on.
      - high
      - The first marker of each row retires the previous north-line record.
-     - test=fields
+     - test=tracker
    * - R5
      - With registered phases the splitter could start a corner only after both tracker lookups, so a corner would take three cycles.
      - medium
@@ -42,7 +42,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With pitch 1000 and threshold 8, a shot at x = 995 with w = 200 leaves a near sliver of 5. Folded, it is parked whole, but the queue word dropped x and the release rebuilds it at 1000.
      - high
      - The queue word carries the fixed coordinate's offset from its boundary from this revision on.
-     - the sliver-merge change's tests
+     - test=corners and test=random check the offset of every phase-1 far piece; a folded sliver exists only after the sliver-merge change, which is not built yet
    * - R7
      - An APB write raises the settings request, the core has synchronized it, and rst_apb_n clears request and payload before the core copies the payload, which loses the settings that the core should keep. The status snapshot fails the same way under rst_core_n.
      - medium
@@ -77,14 +77,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With lane 1 stalled, marker s+1 can be accepted on lane 0 before the last half of s on lane 1, so the sequencer writes that half in the wrong subfield, or the wrong field at a field start.
      - high
      - Each marker is a barrier across both lanes, enforced by epoch numbers at the output buffers without a cycle of cost when both lanes are ready.
-     - test=barrier
+     - test=barrier, test=random with lane 1 stalled
    * - C4
      - A folded sliver and an ordinary far half with phase 1 have the same queue word, and a north half, a north-west piece and a north-east piece look alike in NS, yet the tag must give the piece kind.
      - high
      - The word's shape bits hold the piece kind (with a folded code), the phase and the overlap flag, decoded on release.
-     - test=corners (piece kinds); the sliver-merge change's tests (folded code)
+     - test=corners (piece kinds of every parked piece); the folded code is produced only after the sliver-merge change, which is not built yet
    * - C5
      - A field of 44 columns with cuts on every line in every row needs 45 records. With 40, each line's record is replaced before the next row returns to it, so its phase restarts, while 48 records would keep it.
      - high
      - A backing array holds the end and phase of every replaced record, by line, and restores them in the miss stall.
-     - test=fields
+     - test=tracker

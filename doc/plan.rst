@@ -123,7 +123,7 @@ Seam tracker
 Records
 -------
 
-The seam tracker keeps one record for each boundary line of the current field that can still be cut: each vertical grid line (the line east of column c, key ``{0, c}``) and the north line of the current row (key ``{1, r}``). The number of records is the parameter ``TRACKER_ENTRIES`` (40, accepted 32 to 48).
+The seam tracker keeps one record for each boundary line of the current field that can still be cut: each vertical grid line (the line east of column c, key ``{0, c}``) and the north line of the current row (key ``{1, r}``). The number of records is the parameter ``TRACKER_ENTRIES`` (accepted 32 to 48). It was planned at 40 and is set to 32, the value whose first synthesis comes nearest the planned 36,000 cells (see Derivation of sizes and margins).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ Row and field rules
 * A field-start marker clears every record and every backing entry.
 * Markers perform no lookup.
 
-A field of C columns therefore needs C + 1 records to run without replacement. With 40 records, fields of up to 39 columns never stall in the tracker.
+A field of C columns therefore needs C + 1 records to run without replacement. With 32 records, fields of up to 31 columns never stall in the tracker, and wider fields lose one cycle for each replacement or restore but no phase.
 
 Corner shots
 ------------
@@ -671,7 +671,12 @@ Derivation of sizes and margins
 Tracker
 -------
 
-Each record is 31 bits, so 40 records take 1,240 flops. The backing array adds 65 entries of 18 bits. The requirements' phase carry-over, with fields of up to 64 columns, needs every vertical line's state to survive replacement, so the backing array covers all 64 lines and the north line.
+Each record is 31 bits, so 32 records take 992 flops (40 would take 1,240). The backing array adds 65 entries of 18 bits. The requirements' phase carry-over, with fields of up to 64 columns, needs every vertical line's state to survive replacement, so the backing array covers all 64 lines and the north line.
+
+Cell count
+----------
+
+The first synthesis of the full design (OpenROAD-flow-scripts, delay mapping) gave 48,109 cells with 40 tracker records and 46,049 with 32, buffers and tie cells included. Every record adds about 257 cells. The requirements' estimate of 36,000 cells is not reached anywhere in the accepted range, and 32 comes nearest, so ``TRACKER_ENTRIES`` is 32. The backing array, the status counters and the barrier logic, which the estimate did not include, make up most of the difference.
 
 Head buffers
 ------------

@@ -1,7 +1,7 @@
 module sbc_front
   import sbc_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 40
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -149,6 +149,10 @@ module sbc_tracker #(
   // north-line record retired by a new row
   logic [ENTRIES-1:0] north_record;
   logic [5:0]         retired_age;
+  logic               north_present;
+
+  // without a north record a new row changes no age
+  assign north_present = |north_record;
 
   always_comb begin
     retired_age = '0;
@@ -285,7 +289,7 @@ module sbc_tracker #(
           entry_age[i] <= '0;
         end else if (write && entry_valid[i] && (hit ? younger[i] : 1'b1)) begin
           entry_age[i] <= entry_age[i] + 6'd1;
-        end else if (retire && entry_valid[i] && older[i]) begin
+        end else if (retire && north_present && entry_valid[i] && older[i]) begin
           entry_age[i] <= entry_age[i] - 6'd1;
         end
       end

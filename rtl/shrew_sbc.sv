@@ -1,7 +1,7 @@
 module shrew_sbc
   import sbc_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 40
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic        clk_core,
   input  logic        clk_apb,

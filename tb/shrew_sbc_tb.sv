@@ -43,6 +43,7 @@ module shrew_sbc_tb;
   localparam int LANE_ALWAYS = 0;
   localparam int LANE_RANDOM = 1;
   localparam int LANE_BURST = 2;
+  localparam int LANE_PULSE = 3;
 
   localparam int WORKLOAD_WINDOW = 10000;
 
@@ -631,6 +632,7 @@ module shrew_sbc_tb;
   // lane checks
 
   int last_marker_position;
+  int lane_markers;
   int marker_before_edge;
   bit marker_this_edge;
   longint latency_max;
@@ -638,6 +640,30 @@ module shrew_sbc_tb;
   bit probe_on;
   bit probe_seen;
   logic [63:0] probe_data;
+
+  // released pieces by queue and lane, and the bits that their queue words have shown
+  int released_count [4][2];
+  logic [43:0] released_ones [4];
+  logic [43:0] released_zeros [4];
+  int released_target;
+
+  function automatic void clear_released();
+    for (int queue = 0; queue < 4; queue++) begin
+      released_count[queue][0] = 0;
+      released_count[queue][1] = 0;
+      released_ones[queue] = '0;
+      released_zeros[queue] = '0;
+    end
+  endfunction
+
+  function automatic void note_released(int lane, piece item);
+    logic [43:0] fields;
+    fields = {item.dose, item.h, item.w, (item.queue == QUEUE_ES || item.queue == QUEUE_EF) ? item.y : item.x};
+    released_count[item.queue][lane]++;
+    released_ones[item.queue] |= fields;
+    released_zeros[item.queue] |= ~fields;
+    released_target = item.target;
+  endfunction
 
   function automatic void released_record(int lane, logic [63:0] data, logic [15:0] tag);
     int queue;
@@ -663,6 +689,7 @@ module shrew_sbc_tb;
       QUEUE_EF: begin item = pending_ef[index]; pending_ef.delete(index); end
       default: begin item = pending_nf[index]; pending_nf.delete(index); end
     endcase
+    note_released(lane, item);
 
     if (tag[15] != item.overlap || tag[14] != item.phase)
       fail($sformatf("lane %0d released piece tag %h: expected overlap %0d phase %0d", lane, tag, item.overlap, item.phase));
@@ -728,6 +755,7 @@ module shrew_sbc_tb;
     if (kind == KIND_MARKER) begin
       last_marker_position = item.target;
       marker_this_edge = 1'b1;
+      lane_markers++;
     end
   endfunction
 
@@ -753,6 +781,9 @@ module shrew_sbc_tb;
     int window_tolerance;
     int stall_mask;
     int stall_cycles;
+    bit pulse_set;
+    int pulse_mask;
+    int pulse_period;
   } entry_t;
 
   entry_t stream_queue [$];
@@ -778,6 +809,9 @@ module shrew_sbc_tb;
     entry.window_tolerance = 0;
     entry.stall_mask = 0;
     entry.stall_cycles = 0;
+    entry.pulse_set = 1'b0;
+    entry.pulse_mask = 0;
+    entry.pulse_period = 0;
     stream_queue.push_back(entry);
   endfunction
 
@@ -796,6 +830,8 @@ module shrew_sbc_tb;
   int burst_left [2];
   bit burst_ready [2];
   int stall_left [2];
+  int pulse_period [2];
+  int pulse_count [2];
 
   function automatic bit next_ready(int lane);
     if (stall_left[lane] > 0) begin
@@ -811,6 +847,10 @@ module shrew_sbc_tb;
         end
         burst_left[lane]--;
         return burst_ready[lane];
+      end
+      LANE_PULSE: begin
+        pulse_count[lane]++;
+        return pulse_count[lane] % pulse_period[lane] == 0;
       end
       default: return 1'b1;
     endcase
@@ -852,6 +892,13 @@ module shrew_sbc_tb;
   // core-side sampling at the falling edge, for the handshakes of the next rising edge
 
   bit in_core_reset;
+  bit core_reset_seen;
+  logic [1:0] waited_valid;
+  logic [1:0] waited_held;
+  bit waited_piece;
+  bit waited_marker;
+  int marker_waits [16];
+  int piece_waits [16];
   int quiet_cycles;
   int stuck_cycles;
   bit hold_armed [2];
@@ -884,7 +931,7 @@ module shrew_sbc_tb;
   endfunction
 
   function automatic void check_hold();
-    if (rst_core_n === 1'b1) begin
+    if (rst_core_n === 1'b1 && !core_reset_seen) begin
       if (hold_armed[0] && (dut_lane0_valid !== 1'b1 || dut_lane0_data !== hold_data[0] || dut_lane0_tag !== hold_tag[0]))
         fail("lane 0 valid, data or tag changed while valid and not ready");
       if (hold_armed[1] && (dut_lane1_valid !== 1'b1 || dut_lane1_data !== hold_data[1] || dut_lane1_tag !== hold_tag[1]))
@@ -921,6 +968,7 @@ module shrew_sbc_tb;
     subfield_column = 0;
     subfield_row = 0;
     last_marker_position = 0;
+    lane_markers = 0;
     window_active = 1'b0;
     clear_counts();
   endfunction
@@ -956,6 +1004,12 @@ module shrew_sbc_tb;
       stall_left[0] = entry.stall_cycles;
     if (entry.stall_mask[1])
       stall_left[1] = entry.stall_cycles;
+    if (entry.pulse_set)
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_mode[lane] = (entry.pulse_mask[lane] && entry.pulse_period > 0) ? LANE_PULSE : LANE_ALWAYS;
+        pulse_period[lane] = entry.pulse_period;
+        pulse_count[lane] = 0;
+      end
 
     if (workload_on) begin
       if (!workload_started) begin
@@ -971,6 +1025,10 @@ module shrew_sbc_tb;
       classify(shot_data, edge_number);
   endfunction
 
+  // a core reset pulse in test mode can fall between two samples
+  always @(negedge rst_core_n)
+    core_reset_seen = 1'b1;
+
   always @(negedge clk_core) begin
     bit lane0_fire;
     bit lane1_fire;
@@ -978,26 +1036,44 @@ module shrew_sbc_tb;
     if (compare_on)
       compare_core();
     check_hold();
-    if (rst_core_n !== 1'b1) begin
-      if (!in_core_reset) begin
-        in_core_reset = 1'b1;
+    if (rst_core_n !== 1'b1 || core_reset_seen) begin
+      if (!in_core_reset)
         core_reset_flush();
-      end
+      in_core_reset = rst_core_n !== 1'b1;
+      core_reset_seen = 1'b0;
       shot_fire = 1'b0;
+      waited_valid = 2'b00;
+      waited_held = 2'b00;
+      waited_piece = 1'b0;
+      waited_marker = 1'b0;
     end else begin
       in_core_reset = 1'b0;
       next_edge = core_edge + 1;
       shot_fire = shot_valid === 1'b1 && dut_shot_ready === 1'b1;
       lane0_fire = dut_lane0_valid === 1'b1 && lane0_ready === 1'b1;
       lane1_fire = dut_lane1_valid === 1'b1 && lane1_ready === 1'b1;
+
+      // barrier waits: a marker presented just after a held lane-1 piece of the subfield before it
+      // left while lane 0 was idle, and a lane-1 piece presented just after its held marker left
+      if (check_on && dut_lane0_valid === 1'b1 && !waited_valid[0] && int'(dut_lane0_tag[13:11]) == KIND_MARKER && waited_piece)
+        marker_waits[(lane_markers + 1) % 16]++;
+      if (check_on && dut_lane1_valid === 1'b1 && !waited_valid[1] && waited_marker)
+        piece_waits[lane_markers % 16]++;
+
       if (shot_fire)
         accept_input(next_edge);
       marker_before_edge = last_marker_position;
       marker_this_edge = 1'b0;
+      released_target = -1;
       if (lane0_fire)
         lane0_record(dut_lane0_data, dut_lane0_tag, next_edge);
+      waited_marker = marker_this_edge && waited_held[0];
       if (lane1_fire)
         lane1_record(dut_lane1_data, dut_lane1_tag);
+      waited_piece = lane1_fire && released_target == last_marker_position && waited_held[1] && !waited_valid[0] &&
+                     dut_lane0_valid !== 1'b1;
+      waited_valid = {dut_lane1_valid === 1'b1, dut_lane0_valid === 1'b1};
+      waited_held = {dut_lane1_valid === 1'b1 && lane1_ready !== 1'b1, dut_lane0_valid === 1'b1 && lane0_ready !== 1'b1};
 
       // idle and progress
       if (shot_valid === 1'b1 || dut_lane0_valid === 1'b1 || dut_lane1_valid === 1'b1)
@@ -1030,6 +1106,12 @@ module shrew_sbc_tb;
       end
     end
   end
+
+  realtime pready_time = 0.0;
+
+  always @(negedge clk_apb)
+    if (dut_apb_pready === 1'b1)
+      pready_time = $realtime;
 
   // apb accesses, driven 5 ns after the rising edge
 
@@ -1112,8 +1194,8 @@ module shrew_sbc_tb;
     last_index[0] = ((cfg_last_row + 2) * cfg_pitch) >> 8;
     last_index[1] = ((cfg_last_column + 2) * cfg_pitch) >> 8;
     for (int orientation = 0; orientation < 2; orientation++) begin
-      if (last_index[orientation] > 254)
-        last_index[orientation] = 254;
+      if (last_index[orientation] > 255)
+        last_index[orientation] = 255;
       first = -1;
       for (int index = 0; index <= last_index[orientation] + 1; index++) begin
         if (index <= last_index[orientation] && !grid_loaded[orientation * 256 + index]) begin
@@ -1351,6 +1433,9 @@ module shrew_sbc_tb;
     logic [31:0] next_drift;
     int mark_stall_mask;
     int mark_stall_cycles;
+    bit mark_pulse;
+    int mark_pulse_mask;
+    int mark_pulse_period;
     bit mark_window;
     int lines;
 
@@ -1365,6 +1450,9 @@ module shrew_sbc_tb;
     next_drift = cfg_drift;
     mark_stall_mask = 0;
     mark_stall_cycles = 0;
+    mark_pulse = 1'b0;
+    mark_pulse_mask = 0;
+    mark_pulse_period = 0;
     mark_window = 1'b0;
     lines = 0;
 
@@ -1379,8 +1467,12 @@ module shrew_sbc_tb;
         stream_queue[stream_queue.size() - 1].window_begin = mark_window;
         stream_queue[stream_queue.size() - 1].stall_mask = mark_stall_mask;
         stream_queue[stream_queue.size() - 1].stall_cycles = mark_stall_cycles;
+        stream_queue[stream_queue.size() - 1].pulse_set = mark_pulse;
+        stream_queue[stream_queue.size() - 1].pulse_mask = mark_pulse_mask;
+        stream_queue[stream_queue.size() - 1].pulse_period = mark_pulse_period;
         mark_window = 1'b0;
         mark_stall_mask = 0;
+        mark_pulse = 1'b0;
       end else begin
         case (control)
           16'hF000: next_grid = data[31:0];
@@ -1398,6 +1490,11 @@ module shrew_sbc_tb;
             mark_stall_mask = int'(data[1:0]);
             mark_stall_cycles = int'(data[31:16]);
           end
+          16'hF021: begin
+            mark_pulse = 1'b1;
+            mark_pulse_mask = int'(data[1:0]);
+            mark_pulse_period = int'(data[31:16]);
+          end
           16'hF040: mark_window = 1'b1;
           16'hF041: begin
             if (stream_queue.size() == 0)
@@ -1411,6 +1508,8 @@ module shrew_sbc_tb;
       end
     end
     $display("case %s: %0d lines", name, lines);
+    wait_consumed();
+    set_lanes(LANE_ALWAYS, LANE_ALWAYS);
     check_status();
   endtask
 
@@ -1710,6 +1809,40 @@ module shrew_sbc_tb;
     wait_consumed();
     set_lanes(LANE_ALWAYS, LANE_ALWAYS);
     check_status();
+
+    // directed stretch in which the barrier holds at every epoch value in both directions
+    clear_status();
+    for (int epoch = 0; epoch < 16; epoch++) begin
+      marker_waits[epoch] = 0;
+      piece_waits[epoch] = 0;
+    end
+    run_case("barrier");
+    for (int epoch = 0; epoch < 16; epoch++) begin
+      $display("barrier: epoch %0d, %0d markers waited for lane 1, %0d lane-1 pieces waited for their marker", epoch,
+               marker_waits[epoch], piece_waits[epoch]);
+      if (marker_waits[epoch] == 0 || piece_waits[epoch] == 0)
+        fail($sformatf("barrier: the directed stretch never held the barrier in both directions at epoch %0d", epoch));
+    end
+  endtask
+
+  task automatic test_fields();
+    string names [4];
+    names = '{"ES", "NS", "EF", "NF"};
+    reset_both();
+    run_case("fields");
+
+    // coordinates, sizes and doses over their whole range in every queue and on both lanes
+    clear_status();
+    clear_released();
+    run_case("coordinates");
+    for (int queue = 0; queue < 4; queue++) begin
+      $display("coordinates: %s released %0d on lane 0 and %0d on lane 1, word bits set %h, clear %h", names[queue],
+               released_count[queue][0], released_count[queue][1], released_ones[queue], released_zeros[queue]);
+      if (released_count[queue][0] == 0 || released_count[queue][1] == 0)
+        fail($sformatf("coordinates: %s pieces did not leave on both lanes", names[queue]));
+      if (!(&released_ones[queue]) || !(&released_zeros[queue]))
+        fail($sformatf("coordinates: %s pieces left some bit of dose, h, w or the free coordinate constant", names[queue]));
+    end
   endtask
 
   task automatic test_errors();
@@ -1720,7 +1853,23 @@ module shrew_sbc_tb;
     check_status();
   endtask
 
+  // a functional core reset held two cycles, or in test mode a pulse inside the clock's high phase
+  task automatic core_reset(bit direct);
+    rst_core_n = 1'b0;
+    if (direct) begin
+      #(core_period * 0.15);
+      rst_core_n = 1'b1;
+      flush_stream();
+    end else begin
+      @(negedge clk_core);
+      flush_stream();
+      core_cycles(2);
+      rst_core_n = 1'b1;
+    end
+  endtask
+
   task automatic test_resets();
+    int cut_writes;
     logic [31:0] grid_a;
     logic [31:0] seam_a;
     logic [31:0] seam_b;
@@ -1818,23 +1967,80 @@ module shrew_sbc_tb;
     wait_idle();
     check_status();
 
-    // core reset while a calibration write waits
-    apb_write(ADDR_CAL_ADDR, 32'd3);
-    fork
-      begin
-        note_grid_write(3, 32'h0042_0007);
-        apb_access(1'b1, ADDR_CAL_DATA, 32'h0042_0007, value, error, 1'b0);
-        $display("resets: calibration write cut by a core reset: pslverr %0d", error);
+    // core reset swept across a stretch in which both lanes carry records in every stage, first with
+    // the lanes ready and then with both stalled so that the output buffers fill. The second pass
+    // repeats the sweep in test mode with pulses that fall between two clock edges.
+    for (int pass = 0; pass < 2; pass++) begin
+      test_mode = pass[0];
+      for (int offset = 0; offset < 40; offset++) begin
+        push_record(marker_record(0, 0, 1'b1, 0, 0, 1'b0), 0);
+        for (int index = 0; index < 20; index++)
+          push_record(shot_record(186 + index % 4, 4 + index * 9, 10, 8, 0, index % 16), 0);
+        push_record(marker_record(1, 0, 1'b0, 0, 0, 1'b0), 0);
+        for (int index = 0; index < 20; index++)
+          push_record(shot_record(200 + index * 4, 10 + index * 8, 3, 5, 0, index % 16), 0);
+        push_record(marker_record(2, 0, 1'b0, 0, 0, 1'b0), 0);
+        while (stream_queue.size() > 21)
+          @(posedge clk_core);
+        if (offset < 32) begin
+          core_cycles(offset);
+        end else begin
+          core_cycles(12);
+          stall_left[0] = 40;
+          stall_left[1] = 40;
+          core_cycles(offset - 32);
+        end
+        core_reset(pass == 1);
+        stall_left[0] = 0;
+        stall_left[1] = 0;
+        wait_shot_ready();
       end
-      begin
-        apb_cycles(3);
-        core_cycles(1);
-        rst_core_n = 1'b0;
-        core_cycles(4);
-        rst_core_n = 1'b1;
+    end
+    test_mode = 1'b0;
+    wait_idle();
+    check_status();
+
+    // core reset swept across a waiting calibration write, held two cycles and then as a short pulse
+    // in test mode. A write still waiting once the apb domain has seen the reset must end with pslverr.
+    cut_writes = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      test_mode = pass[0];
+      for (int offset = 0; offset < 48; offset++) begin
+        logic [31:0] point;
+        realtime reset_time;
+        point = {16'(pass * 64 + offset), 16'(offset - 24)};
+        apb_write(ADDR_CAL_ADDR, 32'd3);
+        note_grid_write(3, point);
+        fork
+          begin
+            apb_access(1'b1, ADDR_CAL_DATA, point, value, error, 1'b0);
+          end
+          begin
+            @(posedge clk_apb);
+            #(5.0 + offset * 4.1);
+            reset_time = $realtime;
+            if (pass == 0) begin
+              rst_core_n = 1'b0;
+              core_cycles(2);
+              rst_core_n = 1'b1;
+            end else begin
+              rst_core_n = 1'b0;
+              #3.0;
+              rst_core_n = 1'b1;
+            end
+          end
+        join
+        if (error)
+          cut_writes++;
+        if (pass == 0 && !error && pready_time > reset_time + 100.0)
+          fail($sformatf("calibration write ended %0.1f ns after the core reset without pslverr", pready_time - reset_time));
+        wait_shot_ready();
       end
-    join
-    wait_shot_ready();
+    end
+    test_mode = 1'b0;
+    $display("resets: %0d of 96 calibration writes cut by a core reset", cut_writes);
+    if (cut_writes == 0)
+      fail("no calibration write was cut by a core reset");
     apb_write(ADDR_CAL_ADDR, 32'd3);
     note_grid_write(3, 32'h0013_FFF9);
     apb_write(ADDR_CAL_DATA, 32'h0013_FFF9);
@@ -1884,6 +2090,11 @@ module shrew_sbc_tb;
     gap_left = 0;
     gap_loaded = 1'b0;
     in_core_reset = 1'b0;
+    core_reset_seen = 1'b0;
+    waited_valid = 2'b00;
+    waited_held = 2'b00;
+    waited_piece = 1'b0;
+    waited_marker = 1'b0;
     quiet_cycles = 0;
     stuck_cycles = 0;
     hold_armed[0] = 1'b0;
@@ -1908,6 +2119,8 @@ module shrew_sbc_tb;
       burst_left[lane] = 0;
       burst_ready[lane] = 1'b0;
       stall_left[lane] = 0;
+      pulse_period[lane] = 1;
+      pulse_count[lane] = 0;
     end
     for (int index = 0; index < 512; index++) begin
       grid_value[index] = 32'd0;
@@ -1916,6 +2129,12 @@ module shrew_sbc_tb;
       grid_has_previous[index] = 1'b0;
     end
     core_reset_flush();
+    clear_released();
+    released_target = -1;
+    for (int epoch = 0; epoch < 16; epoch++) begin
+      marker_waits[epoch] = 0;
+      piece_waits[epoch] = 0;
+    end
     take_settings(32'h3F3F_0400, 32'd0, 32'd0);
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1958,10 +2177,7 @@ module shrew_sbc_tb;
         run_case("tracker");
       end
       "errors": test_errors();
-      "fields": begin
-        reset_both();
-        run_case("fields");
-      end
+      "fields": test_fields();
       "resets": test_resets();
       default: fail({"unknown test ", test_name});
     endcase
