@@ -3,7 +3,7 @@ CONFIG := signoff/shrew_sbc.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all lint bench function ci early signoff clean
+.PHONY: all lint bench function ci ci-function ci-flow early signoff clean
 
 all: place
 
@@ -21,7 +21,23 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# constraints and taps on the design placed through global placement
+early: $(BUILD)/flow/3_2_stitch.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/3_2_stitch.odb --out $(BUILD)/signoff/early
+
+# the test command: every step runs, and the summary counts the failures
+CI_STEPS := function gplace early check-floorplan check-floorplan-bad
+ci:
+	@failed=0; passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -314,11 +314,34 @@ module sbc_tracker #(
   end
 
   // a line never has a record and a valid backing entry at once, so the victim's backing entry is
-  // written in every operation cycle with a full table to keep the stall off its enables
+  // written after every operation cycle with a full table, to keep the stall off its enables.
+  // The write lands one cycle late, which no read can see: the only read is the restore of an
+  // operation's own line, and that line was not the victim of the cycle before.
+  logic        backing_write;
+  logic [6:0]  backing_write_line;
+  logic [15:0] backing_write_end;
+  logic        backing_write_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backing_write <= 1'b0;
+    end else begin
+      backing_write <= enable && op_active && full;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (enable && op_active && full) begin
-      backing_end[victim_line] <= victim_end;
-      backing_phase[victim_line] <= victim_phase;
+      backing_write_line <= victim_line;
+      backing_write_end <= victim_end;
+      backing_write_phase <= victim_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (backing_write) begin
+      backing_end[backing_write_line] <= backing_write_end;
+      backing_phase[backing_write_line] <= backing_write_phase;
     end
   end
 
