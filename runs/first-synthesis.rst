@@ -1,7 +1,7 @@
 First synthesis and the tracker size
 ====================================
 
-The full RTL was synthesized with the flow's synthesis settings (OpenROAD-flow-scripts, ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_ARGS = -noabc``, ``ABC_AREA = 1``, empty ``ADDER_MAP_FILE``) at two tracker sizes, with ``VERILOG_TOP_PARAMS`` setting ``TRACKER_ENTRIES``. The counts are Yosys's ``stat`` of the mapped netlist, buffers and tie cells included, from the RTL of commit 9f9b08f with the stage-6 skid register added.
+The full RTL was synthesized with the flow's synthesis settings (OpenROAD-flow-scripts, ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_ARGS = -noabc``, ``ABC_AREA = 1``, empty ``ADDER_MAP_FILE``) at two tracker sizes, with ``VERILOG_TOP_PARAMS`` setting ``TRACKER_ENTRIES``. The counts are Yosys's ``stat`` of the mapped netlist, buffers and tie cells included, from the RTL of commit c0eef08.
 
 .. list-table::
    :header-rows: 1

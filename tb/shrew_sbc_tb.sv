@@ -899,6 +899,9 @@ module shrew_sbc_tb;
   bit waited_marker;
   int marker_waits [16];
   int piece_waits [16];
+  int lane0_idle;
+  int pieces_behind;
+  int marker_waits_behind [16];
   int quiet_cycles;
   int stuck_cycles;
   bit hold_armed [2];
@@ -1046,6 +1049,8 @@ module shrew_sbc_tb;
       waited_held = 2'b00;
       waited_piece = 1'b0;
       waited_marker = 1'b0;
+      lane0_idle = 0;
+      pieces_behind = 0;
     end else begin
       in_core_reset = 1'b0;
       next_edge = core_edge + 1;
@@ -1055,8 +1060,11 @@ module shrew_sbc_tb;
 
       // barrier waits: a marker presented just after a held lane-1 piece of the subfield before it
       // left while lane 0 was idle, and a lane-1 piece presented just after its held marker left
-      if (check_on && dut_lane0_valid === 1'b1 && !waited_valid[0] && int'(dut_lane0_tag[13:11]) == KIND_MARKER && waited_piece)
+      if (check_on && dut_lane0_valid === 1'b1 && !waited_valid[0] && int'(dut_lane0_tag[13:11]) == KIND_MARKER && waited_piece) begin
         marker_waits[(lane_markers + 1) % 16]++;
+        if (pieces_behind >= 2)
+          marker_waits_behind[(lane_markers + 1) % 16]++;
+      end
       if (check_on && dut_lane1_valid === 1'b1 && !waited_valid[1] && waited_marker)
         piece_waits[lane_markers % 16]++;
 
@@ -1072,6 +1080,15 @@ module shrew_sbc_tb;
         lane1_record(dut_lane1_data, dut_lane1_tag);
       waited_piece = lane1_fire && released_target == last_marker_position && waited_held[1] && !waited_valid[0] &&
                      dut_lane0_valid !== 1'b1;
+
+      // held lane-1 pieces of the current epoch that leave one per pulse while lane 1 stays valid,
+      // counted once lane 0 has been idle for the six cycles that a marker takes from the merge to its head
+      if (dut_lane0_valid === 1'b1 || dut_lane1_valid !== 1'b1)
+        pieces_behind = 0;
+      else if (waited_piece && lane0_idle >= 6)
+        pieces_behind++;
+      lane0_idle = dut_lane0_valid === 1'b1 ? 0 : lane0_idle + 1;
+
       waited_valid = {dut_lane1_valid === 1'b1, dut_lane0_valid === 1'b1};
       waited_held = {dut_lane1_valid === 1'b1 && lane1_ready !== 1'b1, dut_lane0_valid === 1'b1 && lane0_ready !== 1'b1};
 
@@ -1815,13 +1832,16 @@ module shrew_sbc_tb;
     for (int epoch = 0; epoch < 16; epoch++) begin
       marker_waits[epoch] = 0;
       piece_waits[epoch] = 0;
+      marker_waits_behind[epoch] = 0;
     end
     run_case("barrier");
     for (int epoch = 0; epoch < 16; epoch++) begin
-      $display("barrier: epoch %0d, %0d markers waited for lane 1, %0d lane-1 pieces waited for their marker", epoch,
-               marker_waits[epoch], piece_waits[epoch]);
+      $display("barrier: epoch %0d, %0d markers waited for lane 1 (%0d for two or more pieces), %0d lane-1 pieces waited for their marker",
+               epoch, marker_waits[epoch], marker_waits_behind[epoch], piece_waits[epoch]);
       if (marker_waits[epoch] == 0 || piece_waits[epoch] == 0)
         fail($sformatf("barrier: the directed stretch never held the barrier in both directions at epoch %0d", epoch));
+      if (marker_waits_behind[epoch] == 0)
+        fail($sformatf("barrier: no marker of epoch %0d waited while two or more lane-1 pieces left one per pulse", epoch));
     end
   endtask
 
@@ -2095,6 +2115,8 @@ module shrew_sbc_tb;
     waited_held = 2'b00;
     waited_piece = 1'b0;
     waited_marker = 1'b0;
+    lane0_idle = 0;
+    pieces_behind = 0;
     quiet_cycles = 0;
     stuck_cycles = 0;
     hold_armed[0] = 1'b0;
@@ -2134,6 +2156,7 @@ module shrew_sbc_tb;
     for (int epoch = 0; epoch < 16; epoch++) begin
       marker_waits[epoch] = 0;
       piece_waits[epoch] = 0;
+      marker_waits_behind[epoch] = 0;
     end
     take_settings(32'h3F3F_0400, 32'd0, 32'd0);
 

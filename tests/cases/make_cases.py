@@ -39,42 +39,61 @@ class Tracker:
     def __init__(self):
         self.table = {}
         self.backing = {}
+        self.record_number = {}
+        self.restored = {}
         self.replacements = 0
         self.restores = 0
         self.restore_kinds = set()
+        self.restore_hits = set()
         self.last_victim = None
 
     def clear(self):
         self.table.clear()
         self.backing.clear()
+        self.record_number.clear()
+        self.restored.clear()
         self.last_victim = None
 
     def retire(self, line):
         self.table.pop(line, None)
         self.backing.pop(line, None)
+        self.record_number.pop(line, None)
+        self.restored.pop(line, None)
 
     # The table is kept in recency order, so its first key is the least recently cut record. Each
     # restore notes the kind of line, the restored phase, whether the cut continues the seam, and
-    # whether the line was replaced by the cut just before.
+    # whether the line was replaced by the cut just before. A restored record that the next cut on
+    # its line continues notes the kind of line, its record number and the phase stored at the restore.
     def cut(self, line, start, end):
         stall = 0
         victim = None
+        restored = False
         if line in self.table:
             state = self.table.pop(line)
+            if line in self.restored and state[0] == start:
+                self.restore_hits.add((line[0],) + self.restored[line])
+            self.restored.pop(line, None)
         else:
             if len(self.table) == TRACKER_ENTRIES or line in self.backing:
                 stall = 1
             if len(self.table) == TRACKER_ENTRIES:
                 victim = next(iter(self.table))
                 self.backing[victim] = self.table.pop(victim)
+                self.record_number.pop(victim)
+                self.restored.pop(victim, None)
                 self.replacements += 1
+            used = set(self.record_number.values())
+            self.record_number[line] = min(number for number in range(TRACKER_ENTRIES) if number not in used)
             state = self.backing.pop(line, None)
             if state is not None:
+                restored = True
                 self.restores += 1
                 self.restore_kinds.add((line[0], state[1], state[0] == start, line == self.last_victim))
         self.last_victim = victim
         phase = 1 - state[1] if state is not None and state[0] == start else 0
         self.table[line] = (end, phase)
+        if restored:
+            self.restored[line] = (self.record_number[line], phase)
         return stall
 
 
@@ -614,6 +633,7 @@ def tracker():
         raise SystemExit(f"tracker: a {columns}-column field must not replace a record")
     wide_field(case, 44, 4)
     unretired_field(case, 40)
+    restore_field(case, 44, 5)
     case.write()
 
 
@@ -726,20 +746,82 @@ def unretired_field(case, columns):
         raise SystemExit("tracker: the unretired field must replace seven records")
 
 
+# Every vertical seam runs unbroken from row 0 to the north field edge, with two or three cuts in
+# each row. Lines are replaced within every row, so the first cut of each row restores its line and
+# continues it, and the next cut continues the restored record. Even lines restore phase 1 and odd
+# lines phase 0 until row 3 cuts three times and swaps them. Rows 2 and 4 put an interior shot between
+# the two cuts. In row 1 the north seam is cut in column 0, replaced by the vertical lines that
+# follow, and restored and continued in column 36 by shots whose lower-left corner lies west of their
+# subfield, which the classifier does not check.
+def restore_field(case, columns, rows):
+    pitch = 64
+    case.settings(pitch, columns, rows, 4, 2, -5, 9)
+    shots = Shots(case, columns * rows, size_max=24)
+    rng = shots.random
+    tracker = case.reference.tracker
+    tracker.restore_hits.clear()
+
+    def east_cut(column, y, h):
+        east = (column + 1) * pitch
+        x = east - rng.randint(1, 6)
+        case.shot(x, y, east - x + rng.randint(1, 8), h, 0, rng.randint(0, 15))
+
+    def north_cut(x, w, row):
+        north = (row + 1) * pitch
+        y = north - rng.randint(1, 6)
+        case.shot(x, y, w, north - y + rng.randint(1, 8), 0, rng.randint(0, 15))
+
+    case.window_begin()
+    for column, row in raster(columns, rows):
+        case.marker(column, row, (0, 0) if column == 0 and row == 0 else None)
+        south, north = row * pitch, (row + 1) * pitch
+        if row == 1 and column == 0:
+            north_cut(11, 49, row)
+        if row == 1 and column == 36:
+            north_cut(60, 23, row)
+            north_cut(83, 17, row)
+        if column < columns - 1:
+            if row == 0:
+                count = 1 + column % 2
+            else:
+                count = 3 if row == 3 else 2
+            start = south if row else south + rng.randint(0, 20)
+            cuts = sorted(rng.sample(range(start + 1, north), count - 1))
+            for index, (low, high) in enumerate(zip([start] + cuts, cuts + [north])):
+                if index == 1 and row % 2 == 0 and row:
+                    case.record(shots.interior(column, row))
+                east_cut(column, low, high - low)
+        for _ in range(REFILL_CYCLES):
+            case.record(shots.interior(column, row))
+    case.window_end()
+
+    hits = tracker.restore_hits
+    for phase in (1, 0):
+        missing = [number for number in range(TRACKER_ENTRIES) if ("vertical", number, phase) not in hits]
+        if missing:
+            raise SystemExit(f"tracker: no vertical line restored with phase {phase} is continued in records {missing}")
+    if not any(kind == "north" and phase == 1 for kind, _, phase in hits):
+        raise SystemExit("tracker: the north line restored with phase 1 is not continued")
+    print(f"tracker: restored records continued {len(hits)} times, each record with both phases")
+
+
 # Lane 1 is ready one cycle in every twelve, so that every marker waits for the one to three lane-1
 # pieces of the subfield before it. Lane 0 is then pulsed in the same way, so that every lane-1
-# piece waits for its marker.
+# piece waits for its marker. In rows 2 and 3 lane 1 is ready one cycle in every eight, and three to
+# five east halves are parked for every subfield but the first of a row. The next marker then
+# reaches the head of lane 0 while several of them wait in lane 1's output buffer, and they leave
+# one per pulse.
 def barrier():
     case = Case("barrier")
-    columns = 24
-    case.settings(128, columns, 2, 5, 1, 0, 0)
+    columns, rows = 24, 4
+    case.settings(128, columns, rows, 5, 1, 0, 0)
     shots = Shots(case, 11, size_max=40)
-    for column, row in raster(columns, 2):
-        if column == 0:
-            case.pulse_lanes(2 if row == 0 else 1, 12)
+    for column, row in raster(columns, rows):
+        if column == 0 and row < 3:
+            case.pulse_lanes(1 if row == 1 else 2, 8 if row == 2 else 12)
         case.marker(column, row, (0, 0) if column == 0 and row == 0 else None)
         if column < columns - 1:
-            for _ in range(1 + column % 3):
+            for _ in range((5, 4, 5, 3)[column % 4] if row >= 2 else 1 + column % 3):
                 case.record(shots.east(column, row))
         for _ in range(3):
             case.record(shots.interior(column, row))
