@@ -8,6 +8,7 @@ THREADS ?= 8
 all: place
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module shrew_sbc \

@@ -1,0 +1,97 @@
+source flow/open.tcl
+read_db $build/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+
+# west to east: each queue's write face points away from the centre and its
+# read face towards the head buffers, and the calibration grid gives port 0 to
+# lane 0 on the west and port 1 to lane 1 on the east
+set row {
+  u_queue_nf u_ram_lo R270
+  u_queue_nf u_ram_hi R270
+  u_queue_ns u_ram_lo R270
+  u_queue_ns u_ram_hi R270
+  u_calib    u_ram    R270
+  u_queue_es u_ram_lo R90
+  u_queue_es u_ram_hi R90
+  u_queue_ef u_ram_lo R90
+  u_queue_ef u_ram_hi R90
+}
+
+set macros [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *]
+set placed {}
+set width 0
+foreach {unit ram orient} $row {
+  set found [lsearch -all -inline -regexp [lmap cell $macros {get_full_name $cell}] "^$unit\[./\](.*\[./\])?$ram\[./\]u_macro\$"]
+  if {[llength $found] != 1} {
+    error "[llength $found] macros match $unit $ram"
+  }
+  set inst [$block findInst [lindex $found 0]]
+  lappend placed $inst
+  set width [expr {$width + [[$inst getMaster] getHeight]}]
+}
+if {[llength $macros] != [llength $placed]} {
+  error "[llength $macros] macros in the netlist, [llength $placed] in the row"
+}
+
+# two channels of 250 um beside the calibration grid, the rest shared by the
+# eight others, the row ends included
+set central [expr {250 * $dbu}]
+set narrow [expr {([$core dx] - $width - 2 * $central) / 8}]
+if {$narrow < 50 * $dbu} {
+  error "channels of [expr {$narrow / $dbu}] um are too narrow"
+}
+set site [expr {46 * $dbu / 100}]
+set channels [list $narrow $narrow $narrow $narrow $central $central $narrow $narrow $narrow]
+
+# the 512x32 macros are centred on the strip, and the 256x32 macros sit 22.44 um
+# above them on the 27.2 um met5 strap pattern: only there do the straps that
+# the grid lays on both ends' supply bars keep clear of the pattern
+set large [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set small [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
+set large_y [expr {[$core yMin] + ([$core dy] - [$large getWidth]) / 2}]
+set centred [expr {[$core yMin] + ([$core dy] - [$small getWidth]) / 2}]
+set strap_pitch [expr {272 * $dbu / 10}]
+set small_y [expr {$large_y + 2244 * $dbu / 100}]
+while {$small_y + $strap_pitch / 2 < $centred} {
+  set small_y [expr {$small_y + $strap_pitch}]
+}
+
+set x [$core xMin]
+foreach inst $placed {unit ram orient} $row channel $channels {
+  set x [expr {$x + $channel}]
+  set master [$inst getMaster]
+  set y [expr {$master eq $large ? $large_y : $small_y}]
+  set x_on_site [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+  $inst setOrient $orient
+  $inst setLocation $x_on_site [expr {$y / 10 * 10}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%-28s %-5s %9.2f %9.2f %9.2f %9.2f" [$inst getName] $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set x [expr {$x + [$master getHeight]}]
+}
+
+# every macro inside the core, on the manufacturing grid, and clear of the others
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $placed {
+  set box [$inst getBBox]
+  lassign [$inst getOrigin] x y
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {$x % $grid || $y % $grid} {
+    error "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+write_db $build/2_2_macros.odb

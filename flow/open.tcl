@@ -1,0 +1,39 @@
+set build $::env(FLOW_BUILD)
+
+# slow and fast corners, after Multi-Corner Timing Analysis (Setting Up
+# Multi-Corner Analysis in OpenSTA): setup is judged at ss, hold at ff
+define_corners slow fast
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty -corner slow $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# the srams have a typical view only, read at both corners
+foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  read_liberty -corner slow $build/views/$sram.lib
+  read_liberty -corner fast $build/views/$sram.lib
+}
+
+# a warning while reading the constraints stops the stage, so that a name that
+# matches nothing never passes
+proc read_constraints {file} {
+  tee -variable text [list read_sdc $file]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text line]} {
+    error "constraints: $line"
+  }
+}
+
+# check_setup prints nothing on a clean design, and only the asynchronous
+# resets go without an input delay
+proc check_constraints {} {
+  tee -variable text {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -no_output_delay}
+  if {[string trim $text] ne ""} {
+    error "check_setup is not clean"
+  }
+  tee -quiet -variable text {check_setup -verbose -no_input_delay}
+  set missing [lsort [regexp -all -inline -line {^  \S+$} $text]]
+  set missing [lmap port $missing {string trim $port}]
+  if {$missing ne {rst_apb_n rst_core_n}} {
+    puts $text
+    error "input ports without a delay: $missing"
+  }
+}

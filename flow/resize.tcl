@@ -1,0 +1,16 @@
+source flow/open.tcl
+read_db $build/3_2_stitch.odb
+read_constraints constraints/shrew_sbc_flow.sdc
+source flow/repair.tcl
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+move_off_macros
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+move_off_macros
+
+report_worst_slack -max
+report_tns
+write_db $build/3_3_resize.odb

@@ -1,0 +1,87 @@
+Runs
+====
+
+Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with ideal clocks,
+scan flops, clock gates, 5% derate and the uncertainty in, on placement
+parasitics. Area is the standard-cell area without taps. Global routing and DRC
+were not run at these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first full netlist
+     - 48,118 cells, 40 entries
+     - global placement (stitching stopped on ``stage10``, see below)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - scan enable left to repair
+     - 46,058 cells, 32 entries
+     - repair stopped after 20 min
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - location trees, one legalization
+     - 46,058 cells
+     - detailed placement
+     - -4.403
+     - -1519.05
+     - -0.07
+     - not run
+     - not run
+     - not measured
+   * - repair after legalization
+     - 46,058 cells
+     - detailed placement
+     - -2.84
+     - -1118.69
+     - -0.06
+     - not run
+     - not run
+     - not measured
+   * - cells off the macros
+     - 46,058 cells
+     - detailed placement
+     - -2.81
+     - not recorded
+     - -0.06
+     - not run
+     - not run
+     - not measured
+   * - repair buffers join the tracker region
+     - 46,058 cells
+     - detailed placement (region at 66.9%)
+     - +0.066
+     - 0.0
+     - -0.06
+     - not run
+     - not run
+     - not measured
+   * - tracker region sized at 45%
+     - 46,542 cells, 32 entries
+     - detailed placement
+     - +0.055
+     - 0.0
+     - -0.06
+     - not run
+     - not run
+     - 638,715
+
+In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
+synchronizer's first stage, because it matched ``*stage1*``. It now matches
+the register name ``stage1`` exactly.
