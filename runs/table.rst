@@ -81,7 +81,67 @@ were not run at these stages.
      - not run
      - not run
      - 638,715
+   * - stock clock tree (clock_tree.rst)
+     - 46,486 cells, older tracker RTL
+     - clock tree, repair stopped
+     - -3.92
+     - -3127
+     - -1.00
+     - not run
+     - not run
+     - not measured
+   * - root buffers, srams on register leaves (clock_tree.rst)
+     - 46,486 cells, older tracker RTL
+     - clock tree and repair
+     - -4.96
+     - -2567.30
+     - +0.04
+     - not run
+     - not run
+     - 674,710
+   * - global route, 50 iterations (global_route_congestion.rst)
+     - 46,486 cells, older tracker RTL
+     - stopped at iteration 25
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not run
+     - 674,710
+   * - global route trial, 5 iterations
+     - 46,486 cells, older tracker RTL
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 67,357
+     - not run
+     - 674,710
+   * - global route stage, 10 iterations
+     - 46,486 cells, older tracker RTL
+     - global route, repair stopped
+     - -7.06
+     - -6859.94
+     - -1.47
+     - 53,343
+     - not run
+     - not measured
+   * - detailed route trial on the 5-iteration global route
+     - 46,486 cells, older tracker RTL
+     - 30% of the first pass, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 67,357
+     - 108,049 at 30%
+     - 674,710
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
 the register name ``stage1`` exactly.
+
+The clock tree and routing runs started from an earlier detailed placement,
+made before the tracker region was sized at 45% from a netlist older than the
+last change to the tracker RTL, so sign-off's rtl check fails on their databases.
+Their slack is with propagated clocks, on placement parasitics after the tree
+and on global route parasitics after global routing.

@@ -66,6 +66,9 @@ take 2.5 ns (1.451 ns clock to output, 1.048 ns enable setup)::
   -1.048   library setup time
    0.184   slack (MET)
 
+Without enable flops (see the enable flops record) the same region holds the
+tracker at 58.1% after repair, and the loop keeps 1.070 ns.
+
 Not checked
 -----------
 

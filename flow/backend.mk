@@ -1,0 +1,50 @@
+.PHONY: cts groute route final gds routed-picture signoff
+
+# clock tree, routing and the final database, each from the stage before
+$(eval $(call stage,4_1_cts,cts,$(FLOW_BUILD)/3_4_place))
+$(eval $(call stage,5_1_groute,groute,$(FLOW_BUILD)/4_1_cts))
+$(eval $(call stage,5_2_route,droute,$(FLOW_BUILD)/5_1_groute))
+$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_2_route))
+
+cts: $(FLOW_BUILD)/4_1_cts.odb
+groute: $(FLOW_BUILD)/5_1_groute.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+
+# klayout reads the lefs by paths relative to the def's folder, and the fill
+# that the def carries is moved from its drawing layer to the kit's fill
+# datatypes
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KLAYOUT_TECH := $(FLOW_BUILD)/klayout/shrew_sbc.lyt
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach sram,$(SRAMS),$(SBC_VIEWS)/$(sram).lef)
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(KLAYOUT_LEFS)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)
+	sed -i "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS)'areaid.analog|" $@
+	grep -q "met1.FILL : 36/28" $@
+
+GDS_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(KLAYOUT_TECH) $(GDS_FILES)
+	klayout -zz -rd design_name=shrew_sbc -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
+	! grep -q "ERROR\|WARN" $(FLOW_BUILD)/logs/6_gds.log || { grep "ERROR\|WARN" $(FLOW_BUILD)/logs/6_gds.log | head; rm -f $@; exit 1; }
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+# the routed layout for the run records
+routed-picture: $(FLOW_BUILD)/routed.png
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/6_final.gds flow/routed_picture.py
+	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd picture=$@ -rd width=1200 \
+	  -r flow/routed_picture.py
+
+# the whole build from synthesis to gds, then every check of the sign-off
+signoff: $(FLOW_BUILD)/6_final.gds
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/full
