@@ -118,3 +118,12 @@ The hold miss of 1.47 ns at ff with global route parasitics, against +0.04 ns
 after the tree, was not traced. The antenna repair, the incremental routes
 after repair and the stage's last reports never ran, so the rest of the global
 routing stage and all later stages are untested.
+
+Next run
+--------
+
+The placement that follows this record sizes the tracker region for 40% of
+the tracker's own cell area instead of 45%, and spreads the rest of the logic
+to a target density of 45% instead of 60%, together with the synthesis
+settings of the enable-flop record. It had not reached global routing when
+this record was written.
