@@ -23,5 +23,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 
-# enable flops map to dfxtp and a mux, whose scan twin sdfxtp is faster than sedfxtp
-export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1
+# no enable flops: their scan twin spends 2.5 ns at ss in clock to output and
+# enable setup, and a plain scan flop behind a mux leaves the tracker loop
+# about 0.9 ns more
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1

@@ -40,6 +40,11 @@ optimize_mirroring
 check_placement -verbose
 
 check_constraints
+global_connect
+check_supplies
+foreach net {vccd1 vssd1} {
+  check_power_grid -net $net
+}
 write_db $build/3_4_place.odb
 
 # timing at ss and ff with ideal clocks

@@ -37,3 +37,19 @@ proc check_constraints {} {
     error "input ports without a delay: $missing"
   }
 }
+
+# every supply pin on a net: check_power_grid judges only the shapes and pins
+# that a net already has, and only of legally placed cells
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are on no net"
+  }
+}

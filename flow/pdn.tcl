@@ -46,6 +46,7 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+check_supplies
 foreach net {vccd1 vssd1} {
   check_power_grid -net $net
 }

@@ -13,4 +13,7 @@ move_off_macros
 
 report_worst_slack -max
 report_tns
+
+# the buffers that repair added get their supplies
+global_connect
 write_db $build/3_3_resize.odb

@@ -179,6 +179,7 @@ foreach net $wide {
   incr index
 }
 global_connect
+check_supplies
 
 check_constraints
 write_db $build/3_2_stitch.odb

@@ -1,11 +1,10 @@
 Enable flops and the tracker loop
 =================================
 
-These were trial runs. The synthesis settings of commit f374053 still allow the
-enable flops, so the flow as committed gives the first row of the table below;
-the change in the Fix section is the input of the next placement.
+The synthesis settings now name both enable flops as out of use, and the last
+row of the table below is what the committed flow gives.
 
-In the trial, synthesis mapped no register with an enable to an enable flop. With enable flops,
+Synthesis maps no register with an enable to an enable flop. With enable flops,
 the tracker loop kept 0.184 ns at ss after detailed placement, against the
 plan's 1 ns of routed slack.
 
@@ -68,7 +67,7 @@ holds 58.1% after repair.
 Fix
 ---
 
-For the next run, DONT_USE_CELLS in the synthesis settings names edfxtp_1 and edfxbp_1. The
+DONT_USE_CELLS in the synthesis settings names edfxtp_1 and edfxbp_1. The
 netlist has 16,000 more cells, which are the enable muxes, for 2% more cell
 area, and synthesis to placement takes 32 minutes instead of 22.
 

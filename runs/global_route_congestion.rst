@@ -122,8 +122,9 @@ routing stage and all later stages are untested.
 Next run
 --------
 
-The placement that follows this record sizes the tracker region for 40% of
-the tracker's own cell area instead of 45%, and spreads the rest of the logic
-to a target density of 45% instead of 60%, together with the synthesis
-settings of the enable-flop record. It had not reached global routing when
-this record was written.
+A placement with the tracker region at 40% and the other logic at 45% density
+lowered the overflow of a five-iteration global route only from 30,204 to
+29,427 and cost the tracker loop 0.45 ns, so placement stays at 45% and 0.6
+(see the placement density record). The overflow over the calibration grid and
+at the west channel mouth needs a floorplan change; routability-driven
+placement and soft blockages at the channel mouths were not tried.

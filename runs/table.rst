@@ -3,8 +3,9 @@ Runs
 
 Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with ideal clocks,
 scan flops, clock gates, 5% derate and the uncertainty in, on placement
-parasitics. Area is the standard-cell area without taps. Global routing and DRC
-were not run at these stages.
+parasitics. Area is the standard-cell area without taps. DRC was not run at
+these stages. Overflow, where given, comes from a probe global route with five
+congestion iterations and the routing stage's layer adjustments.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,33 @@ were not run at these stages.
      - not run
      - not run
      - 638,715
+   * - enable flops as edfxbp (enable_flops.rst)
+     - 46,499 cells, 32 entries
+     - detailed placement
+     - +0.098
+     - 0.0
+     - +0.09
+     - not run
+     - not run
+     - 656,508
+   * - no enable flops (enable_flops.rst)
+     - 62,357 cells, 32 entries
+     - detailed placement, global route probe
+     - -0.089
+     - -0.25
+     - +0.17
+     - 30,204 (probe)
+     - not run
+     - 651,276
+   * - no enable flops, region 40%, density 0.45 (placement_density.rst)
+     - 62,357 cells, 32 entries
+     - detailed placement, global route probe
+     - +0.097
+     - 0.0
+     - +0.17
+     - 29,427 (probe)
+     - not run
+     - 666,842
    * - stock clock tree (clock_tree.rst)
      - 46,486 cells, older tracker RTL
      - clock tree, repair stopped
