@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second reading of the plan against the requirements found five more cases (C1 to C5). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``test=NAME``); run names refer to records under runs/.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second reading of the plan against the requirements found five more cases (C1 to C5). Row L1 comes from global routing runs of the placed design and changes the plan's floorplan. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``test=NAME``); run names refer to records under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +88,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A backing array holds the end and phase of every replaced record, by line, and restores them in the miss stall.
      - test=tracker
+   * - L1
+     - Turned 90 degrees, the calibration grid blocks met1 to met3 for 683 um across the centre of the strip, so the centre's horizontal wiring (tracker records, enqueue words, head words, lane records) has only the bands of about 220 um above and below it. A probe global route of the placed design left 15,329 overflow after five iterations, 10,310 of it on gcells over macros.
+     - high
+     - The calibration grid lies unturned (R0) on the lower edge of the queue macros, and the tracker region fills the band of about 485 um above it.
+     - runs/calibration_grid.rst; the floorplan check (macro orientation, channels, macro straps)

@@ -681,7 +681,9 @@ The die is a strip of about 4.5:1 between the fracture engine (north) and the se
      - 1139.680
      - 5.85905
 
-The nine macros stand in one row across the middle, turned 90 degrees so that their two ports face channels on either side, from west to east NF, NS, calibration grid, ES, EF. Channels lie on both sides of every macro, two of about 250 um beside the calibration grid for the live path and the corrector lanes, and eight of about 121 um. Each port's chip select, write enable and most address bits lie on a short face of its macro. The west macros are turned R270 and the east queues are mirrored (MYR90), so that on every queue the enqueue port's control pins face north towards the router and the refill port's face south towards the head buffers. On the calibration grid, port 0's control pins face north.
+The nine macros stand in one row across the middle, from west to east NF, NS, calibration grid, ES, EF, with ten channels of about 120 um, one on each side of every macro. The eight queue macros are turned 90 degrees so that their two ports face the channels on either side. Each port's chip select, write enable and most address bits lie on a short face of its macro. Turned R270 or mirrored (MYR90), every queue macro has the enqueue port's control pins on the north face towards the router and the refill port's on the south face towards the head buffers; the two differ in which long face takes the write data. NS_lo, NS_hi and NF_hi are R270 and the east queues MYR90, so that their write data faces away from the centre, and NF_lo is MYR90, so that both NF macros take their write data from the channel between them, where the NF write logic lies.
+
+The calibration grid lies unturned (R0), 683 um wide and 417 um high, with its lower edge on that of the 512x32 queue macros. Port 0 (APB writes and lane 0) has its control pins on the west face and its data on the south face; port 1 (lane 1) has its control pins on the east face and its read data on the north face. Turned, the grid was 683 um high, and since the macros block met1 to met3, met1 and met3 could not cross the centre of the strip over that height: the tracker above it and the merge below it then carried the centre's horizontal wiring in bands of about 220 um and overflowed global routing. Unturned, it leaves a band of about 485 um above it for the tracker (runs/calibration_grid.rst).
 
 Four placement regions hold the units whose wiring would otherwise spread over the centre. Each is sized from its own cell area at global placement.
 
@@ -709,7 +711,7 @@ Four placement regions hold the units whose wiring would otherwise spread over t
      - south band at the west end, beside the APB pins
      - 40%
 
-With signals on met1 to met4, met3 is the only horizontal layer that the cells leave mostly free, and the tracker's records are wired along the band. Its region is therefore sized for about a third of cell density rather than the 60% that a compact loop would allow, and the backing array, which is read only by the restore of an operation's own line, is placed beside it. The band south of the row holds the head buffers and merge at the centre, the corrector lanes in the central channels, and the output buffers under the lane pins.
+With signals on met1 to met4, met3 is the only horizontal layer that the cells leave mostly free. The tracker's region is therefore sized for about a third of cell density rather than the 60% that a compact loop would allow, and as high as the band over the calibration grid allows, since a wider, lower region lengthens the records' horizontal wiring. The backing array, which is read only by the restore of an operation's own line, is placed beside it. The band south of the row holds the head buffers and merge at the centre, the corrector lanes under the calibration grid, and the output buffers under the lane pins.
 
 Each scan chain walks the south band and the channels from west to east, then the north band from east to west, so it crosses the macro row once. Every chain ends in an AND gate with ``test_mode``, so the scan outputs stay low in functional mode.
 

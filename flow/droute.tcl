@@ -2,11 +2,12 @@ source flow/open.tcl
 read_db $build/5_1_groute.odb
 source flow/repair.tcl
 
-# any overflow left by global routing stops the stage, unless a trial run asks
-# to see what the router makes of it
+# The sign-off build routes whatever overflow global routing leaves, so that
+# the full report lists every remaining fault; the overflow stands in
+# signoff/pending. ROUTE_WITH_OVERFLOW=0 stops the stage at any overflow.
 set congestion $build/reports/congestion_final.rpt
 if {[file exists $congestion] && [file size $congestion] > 0} {
-  if {![info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+  if {[info exists ::env(ROUTE_WITH_OVERFLOW)] && $::env(ROUTE_WITH_OVERFLOW) eq "0"} {
     error "global routing left overflow, listed in $congestion"
   }
   puts "routing with the overflow listed in $congestion"

@@ -144,9 +144,10 @@ set backing [dict keys $backing]
 puts "backing array: $flops flops, [llength $backing] cells, [dict size $select] select cells"
 
 # tracker region
-# The loop is kept compact over the calibration grid, from the macro halo to
-# the north edge. With only met3 as a free horizontal layer the band routes
-# the loop's wiring at about a third of cell density, so its cells start at 32%.
+# The loop is kept compact over the calibration grid, from the grid's halo to
+# the north edge, about 485 um high over the unturned grid. With only met3 as a
+# free horizontal layer the band routes the loop's wiring at about a third of
+# cell density, so its cells start at 32%.
 set calib [[sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" u_calib*]] getBBox]
 set centre [expr {([$calib xMin] + [$calib xMax]) / 2}]
 set small_top [$core yMin]
@@ -155,10 +156,13 @@ foreach inst [$block getInsts] {
     set small_top [expr {max($small_top, [[$inst getBBox] yMax])}]
   }
 }
-set bottom [expr {max([$calib yMax], $small_top) + 10 * $dbu}]
+set bottom [expr {[$calib yMax] + 10 * $dbu}]
 set half_width [expr {round([cell_area $loop] / 0.32 / [ord::dbu_to_microns [expr {[$core yMax] - $bottom}]] / 2 * $dbu)}]
 set loop_west [expr {$centre - $half_width}]
 set loop_east [expr {$centre + $half_width}]
+if {$loop_west < [$calib xMin] || $loop_east > [$calib xMax]} {
+  error "the tracker region is wider than the calibration grid"
+}
 make_region tracker INCLUSIVE $loop_west $bottom $loop_east [$core yMax] $loop
 
 # front region

@@ -5,23 +5,34 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# west to east: each queue's write face points away from the centre and its
-# read face towards the head buffers, and the calibration grid gives port 0 to
-# lane 0 on the west and port 1 to lane 1 on the east
+# west to east. The NF pair's write faces meet in the channel between them, as
+# the write logic there reached the outer macro's only across that macro;
+# the other queues' write faces point away from the centre and their read
+# faces towards the head buffers. The calibration grid lies unturned (R0),
+# port 0 on its west short face and south face towards lane 0 and the APB
+# writes, port 1 on its east short face and north face: turned, its 683 um
+# blocked the horizontal layers met1 and met3 across the centre of the strip,
+# and the tracker above it and the merge below it overflowed global routing.
 # Each port's chip select, write enable and most address bits sit on a short
 # face, and the east queues are mirrored so that, as in the west, the enqueue
 # port's lie on the north face by the router and the refill port's on the
 # south face by the head buffers.
 set row {
-  u_queue_nf u_ram_lo R270
+  u_queue_nf u_ram_lo MYR90
   u_queue_nf u_ram_hi R270
   u_queue_ns u_ram_lo R270
   u_queue_ns u_ram_hi R270
-  u_calib    u_ram    R270
+  u_calib    u_ram    R0
   u_queue_es u_ram_lo MYR90
   u_queue_es u_ram_hi MYR90
   u_queue_ef u_ram_lo MYR90
   u_queue_ef u_ram_hi MYR90
+}
+
+# width along the row: a turned macro takes its height
+proc footprint_width {inst orient} {
+  set master [$inst getMaster]
+  return [expr {$orient in {R0 R180 MX MY} ? [$master getWidth] : [$master getHeight]}]
 }
 
 set macros [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *]
@@ -34,21 +45,19 @@ foreach {unit ram orient} $row {
   }
   set inst [$block findInst [lindex $found 0]]
   lappend placed $inst
-  set width [expr {$width + [[$inst getMaster] getHeight]}]
+  set width [expr {$width + [footprint_width $inst $orient]}]
 }
 if {[llength $macros] != [llength $placed]} {
   error "[llength $macros] macros in the netlist, [llength $placed] in the row"
 }
 
-# two channels of 250 um beside the calibration grid, the rest shared by the
-# eight others, the row ends included
-set central [expr {250 * $dbu}]
-set narrow [expr {([$core dx] - $width - 2 * $central) / 8}]
-if {$narrow < 50 * $dbu} {
+# ten equal channels, the row ends included
+set narrow [expr {([$core dx] - $width) / 10}]
+if {$narrow < 100 * $dbu} {
   error "channels of [expr {$narrow / $dbu}] um are too narrow"
 }
 set site [expr {46 * $dbu / 100}]
-set channels [list $narrow $narrow $narrow $narrow $central $central $narrow $narrow $narrow]
+set channels [lrepeat 9 $narrow]
 
 # the 512x32 macros are centred on the strip, and the 256x32 macros sit 22.44 um
 # above them on the 27.2 um met5 strap pattern: only there do the straps that
@@ -67,6 +76,8 @@ set x [$core xMin]
 foreach inst $placed {unit ram orient} $row channel $channels {
   set x [expr {$x + $channel}]
   set master [$inst getMaster]
+  # the unturned calibration grid shares the lower edge of the 512x32 macros,
+  # which leaves the band above it about 485 um high for the tracker
   set y [expr {$master eq $large ? $large_y : $small_y}]
   set x_on_site [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
   $inst setOrient $orient
@@ -76,7 +87,7 @@ foreach inst $placed {unit ram orient} $row channel $channels {
   puts [format "%-28s %-5s %9.2f %9.2f %9.2f %9.2f" [$inst getName] $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  set x [expr {$x + [$master getHeight]}]
+  set x [expr {$x + [footprint_width $inst $orient]}]
 }
 
 # every macro inside the core, on the manufacturing grid, and clear of the others

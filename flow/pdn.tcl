@@ -28,10 +28,11 @@ add_pdn_connect -grid block -layers {met4 met5}
 # the turned srams bring their supply out on horizontal met4 bars at both short
 # ends, vssd1 outermost and 3.4 um from vccd1, which only a met5 strap lying on
 # the bar can reach: each pair gets its own two straps across the block, which
-# the met4 straps in the channels join to the grid
+# the met4 straps in the channels join to the grid. The unturned calibration
+# grid's bars run north to south, and the block's met5 straps cross them.
 set ends {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
   dict set ends [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] + 2.23}] {vssd1 vccd1}
   dict set ends [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] - 5.63}] {vccd1 vssd1}
 }

@@ -53,11 +53,11 @@ check outline {
 
 # macro row, orientation and channels
 set row {
-  u_queue_nf u_ram_lo R270
+  u_queue_nf u_ram_lo MYR90
   u_queue_nf u_ram_hi R270
   u_queue_ns u_ram_lo R270
   u_queue_ns u_ram_hi R270
-  u_calib    u_ram    R270
+  u_calib    u_ram    R0
   u_queue_es u_ram_lo MYR90
   u_queue_es u_ram_hi MYR90
   u_queue_ef u_ram_lo MYR90
@@ -96,13 +96,9 @@ check channels {
     lappend widths [um [expr {$right - $left}]]
   }
   puts "  channels [lmap width $widths {format %.1f $width}] um"
-  foreach index {4 5} {
-    set width [lindex $widths $index]
-    require {abs($width - 250) < 5} {central channel [format %.1f $width] um, not about 250}
-  }
-  foreach index {0 1 2 3 6 7 8 9} {
-    set width [lindex $widths $index]
+  foreach width $widths {
     require {$width >= 100} {channel [format %.1f $width] um is narrower than 100}
+    require {abs($width - [lindex $widths 0]) < 1} {channels differ: [lmap width $widths {format %.1f $width}] um}
   }
 }
 
@@ -202,7 +198,8 @@ check layers {
   }
 }
 
-# every supply bar of a turned macro carries a met5 strap of its own net
+# every supply bar of a turned macro carries a met5 strap of its own net, and
+# the north-south bars of an unturned one are crossed by straps of both nets
 check macro_straps {
   set straps {}
   foreach netname {vccd1 vssd1} {
@@ -217,6 +214,19 @@ check macro_straps {
   }
   foreach inst $macros {
     set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 R180 MX MY}} {
+      foreach netname {vccd1 vssd1} {
+        set crossing 0
+        foreach strap $straps {
+          lassign $strap strap_net x0 y0 x1 y1
+          if {$strap_net eq $netname && $y0 >= [$box yMin] && $y1 <= [$box yMax] && $x0 <= [$box xMin] && $x1 >= [$box xMax]} {
+            incr crossing
+          }
+        }
+        require {$crossing >= 2} {[$inst getName] has $crossing $netname straps across its bars}
+      }
+      continue
+    }
     foreach {offset netname} {2230 vssd1 5630 vccd1 -5630 vccd1 -2230 vssd1} {
       set y [expr {$offset > 0 ? [$box yMin] + $offset * $dbu / 1000 : [$box yMax] + $offset * $dbu / 1000}]
       set covered 0
