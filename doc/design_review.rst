@@ -91,5 +91,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - L1
      - Turned 90 degrees, the calibration grid blocks met1 to met3 for 683 um across the centre of the strip, so the centre's horizontal wiring (tracker records, enqueue words, head words, lane records) has only the bands of about 220 um above and below it. A probe global route of the placed design left 15,329 overflow after five iterations, 10,310 of it on gcells over macros.
      - high
-     - The calibration grid lies unturned (R0) on the lower edge of the queue macros, and the tracker region fills the band of about 485 um above it.
+     - The calibration grid lies unturned (R0) on the lower edge of the queue macros, and the tracker region fills the band of about 485 um above it. The channels beside the grid are 200 um, the others about 100 um.
      - runs/calibration_grid.rst; the floorplan check (macro orientation, channels, macro straps)

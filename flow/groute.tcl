@@ -54,6 +54,20 @@ join_regions
 detailed_placement -max_displacement {600 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_final.rpt
 
+# Once placement is final the regions only keep the legalizer from placing
+# cells that join no group inside them, and antenna repair's diodes join none:
+# with the regions in place its legalization failed (DPL-0036). They are
+# released before the repair.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # antennas, with margin because the sram inputs carry only an assumed gate area
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose

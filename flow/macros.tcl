@@ -51,13 +51,17 @@ if {[llength $macros] != [llength $placed]} {
   error "[llength $macros] macros in the netlist, [llength $placed] in the row"
 }
 
-# ten equal channels, the row ends included
-set narrow [expr {([$core dx] - $width) / 10}]
+# two channels of 200 um beside the calibration grid, which carry the live
+# path and the centre's other north-south wiring, and eight of about 100 um,
+# the row ends included: with ten equal channels of 120 um the west channel
+# beside the grid overflowed global routing
+set central [expr {200 * $dbu}]
+set narrow [expr {([$core dx] - $width - 2 * $central) / 8}]
 if {$narrow < 100 * $dbu} {
   error "channels of [expr {$narrow / $dbu}] um are too narrow"
 }
 set site [expr {46 * $dbu / 100}]
-set channels [lrepeat 9 $narrow]
+set channels [list $narrow $narrow $narrow $narrow $central $central $narrow $narrow $narrow]
 
 # the 512x32 macros are centred on the strip, and the 256x32 macros sit 22.44 um
 # above them on the 27.2 um met5 strap pattern: only there do the straps that

@@ -86,8 +86,14 @@ stage's layer adjustments) of the stitched global placement, at four threads.
      - 582 by 485
      - 7,357
 
-e6 was taken, and then e7. The ten channels are now equal (about 120 um), and the corrector
-lanes sit in the south band under the grid. In e6 the open overflow left is in
+   * - e8
+     - e7 with the channels beside the grid at 200 um, the others at 100 um
+     - 582 by 485
+     - 5,777
+
+e6 was taken, then e7 and e8. In e6 and e7 the ten channels were equal
+(about 120 um); the corrector lanes sit in the south band under the grid. In
+e6 the open overflow left is in
 the tracker region's east half (about 1,000), the south band under the grid
 (1,627; the merge, head words, output buffers and settings), and over the NF
 macros (2,026; the NF queue's write data) and the grid (2,332; head words).
@@ -99,3 +105,16 @@ The supply of the unturned grid comes out on north-south met4 bars at both
 short ends, which the block's met5 straps cross; the power grid stage lays
 its own straps only on the turned macros' bars, and the floorplan check
 requires at least two straps of each net across the unturned grid.
+
+Routing stage
+-------------
+
+The routing stage's global route (ten congestion iterations, on the
+clock-tree database) left 6,345 overflow with the turned grid (commit
+bbcacf0), 1,722 with the floorplan of e6, 1,823 with that of e7 and 701 with
+that of e8. In e7 the overflow lay at the west edge of the grid and in the
+channel between it and NS_hi (x 2,000 to 2,500 um): vertical overflow of the
+merge, the NS queue and the live record (``live``) from the router to the
+merge, which crosses the macro row there. With ten equal channels that
+channel was 120 um wide; e8 gives both channels beside the grid 200 um, and
+its global route, before repair, read WNS -1.41 ns against -3.11 ns for e7.

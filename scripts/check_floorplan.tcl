@@ -96,9 +96,13 @@ check channels {
     lappend widths [um [expr {$right - $left}]]
   }
   puts "  channels [lmap width $widths {format %.1f $width}] um"
-  foreach width $widths {
-    require {$width >= 100} {channel [format %.1f $width] um is narrower than 100}
-    require {abs($width - [lindex $widths 0]) < 1} {channels differ: [lmap width $widths {format %.1f $width}] um}
+  foreach index {4 5} {
+    set width [lindex $widths $index]
+    require {abs($width - 200) < 1} {central channel [format %.1f $width] um, not 200}
+  }
+  foreach index {0 1 2 3 6 7 8 9} {
+    set width [lindex $widths $index]
+    require {$width >= 99.5} {channel [format %.1f $width] um is narrower than 100}
   }
 }
 
