@@ -25,8 +25,13 @@ set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -output_maze $
 detailed_route {*}$route_args
 
 # a new diode costs another routing pass, so at most three rounds follow
+# a repair that stops, as at global route on overflow, leaves the antennas
+# for the sign-off report
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
+    puts "antenna repair stopped: $message"
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build/reports/5_2_route_antennas.log

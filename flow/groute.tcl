@@ -57,7 +57,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Once placement is final the regions only keep the legalizer from placing
 # cells that join no group inside them, and antenna repair's diodes join none:
 # with the regions in place its legalization failed (DPL-0036). They are
-# released before the repair.
+# released here, before the antenna repair that follows detailed routing.
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst
@@ -68,8 +68,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# antennas, with margin because the sram inputs carry only an assumed gate area
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing: here the repair's own
+# incremental global route stopped at the remaining overflow (GRT-0232). The
+# check below only reports them.
 check_placement -verbose
 check_antennas -report_file $build/reports/groute_antennas.log
 
