@@ -182,3 +182,21 @@ and on global route parasitics after global routing.
      - 6,345 after ten iterations
      - not run
      - not measured
+   * - calibration grid unturned, NF_lo mirrored, commit 8f4b85c
+     - 62,357 cells, 32 entries
+     - global routing with repair; stopped in antenna repair
+     - -1.656 at global route after repair (-0.40 after the tree)
+     - not read
+     - +0.051
+     - 1,823 after ten iterations of the stage
+     - not run
+     - not measured
+   * - channels of 200 um beside the grid, commit f250cb1
+     - 62,357 cells, 32 entries
+     - global routing with repair; the antenna repair's incremental global route stopped (GRT-0232), so commit 913040d moved antenna repair after detailed routing
+     - -0.930 at global route after repair (-0.19 after the tree, +0.02 placed; tracker loop +2.033 placed)
+     - not read
+     - +0.050
+     - 701 after ten iterations of the stage
+     - not run
+     - not measured
