@@ -6,6 +6,11 @@ $(eval $(call stage,5_1_groute,groute,$(FLOW_BUILD)/4_1_cts))
 $(eval $(call stage,5_2_route,droute,$(FLOW_BUILD)/5_1_groute))
 $(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_2_route))
 
+# detailed routing is most of the build's time and scales with threads, so
+# it runs at 14 of the machine's 15 cores whatever THREADS is, and repeats
+# exactly at that count
+STAGE_THREADS_5_2_route := 14
+
 cts: $(FLOW_BUILD)/4_1_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb

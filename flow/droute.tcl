@@ -13,26 +13,37 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   puts "routing with the overflow listed in $congestion"
 }
 
-# a trial run may also cut the router's search short
-set iterations 64
+# The router stops after 14 iterations, and one round after antenna repair
+# after 8. On this floorplan's first full build the violations fell from
+# 46,997 to 1,901 in the first six iterations and then by about 100 an
+# iteration (1,649 to 1,357 over iterations 9 to 12), at about five minutes
+# an iteration at eight threads, in the overflowed middle of the strip; the
+# 64 iterations of the router's default and three antenna rounds of as many
+# would have run for hours. The stage runs at 14 threads (flow/backend.mk). What remains stands in the sign-off report. A
+# trial run may set other counts.
+set iterations 14
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
+}
+set antenna_iterations 8
+if {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)]} {
+  set antenna_iterations $::env(ANTENNA_ROUTE_ITERATIONS)
 }
 
 file mkdir $build/reports
 set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/maze.log \
-  -or_seed 7 -droute_end_iter $iterations -verbose 1]
-detailed_route {*}$route_args
+  -or_seed 7 -verbose 1]
+detailed_route {*}$route_args -droute_end_iter $iterations
 
-# a new diode costs another routing pass, so at most three rounds follow
-# a repair that stops, as at global route on overflow, leaves the antennas
-# for the sign-off report
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# a new diode costs another routing pass, so one round follows; a repair
+# that stops, as at global route on overflow, leaves the antennas for the
+# sign-off report
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
     puts "antenna repair stopped: $message"
     break
   }
-  detailed_route {*}$route_args
+  detailed_route {*}$route_args -droute_end_iter $antenna_iterations
 }
 check_antennas -report_file $build/reports/5_2_route_antennas.log
 

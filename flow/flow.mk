@@ -60,14 +60,15 @@ synth: $(SYNTH_DIR)/shrew_sbc.v
 # own stages in openroad, each from the database of the one before
 STAGE_INPUTS := flow/open.tcl flow/repair.tcl $(CONSTRAINTS) $(VIEW_FILES)
 
-# stage, script, previous stage
+# stage, script, previous stage; STAGE_THREADS_<stage> pins a stage's thread
+# count apart from THREADS
 define stage
 $(FLOW_BUILD)/$(1).sha: flow/$(2).tcl $(STAGE_INPUTS) $(3).sha FORCE
 	$$(call input_hash)
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha | $(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(OPENROAD_RUN) flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	openroad -threads $$(or $$(STAGE_THREADS_$(1)),$$(THREADS)) -no_init -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
 $(SYNTH_DIR)/1_synth.odb: $(SYNTH_DIR)/shrew_sbc.v
