@@ -13,19 +13,20 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   puts "routing with the overflow listed in $congestion"
 }
 
-# The router stops after 14 iterations, and one round after antenna repair
-# after 8. On this floorplan's first full build the violations fell from
-# 46,997 to 1,901 in the first six iterations and then by about 100 an
-# iteration (1,649 to 1,357 over iterations 9 to 12), at about five minutes
-# an iteration at eight threads, in the overflowed middle of the strip; the
-# 64 iterations of the router's default and three antenna rounds of as many
-# would have run for hours. The stage runs at 14 threads (flow/backend.mk). What remains stands in the sign-off report. A
-# trial run may set other counts.
-set iterations 14
+# The router stops after 8 iterations, and one round after antenna repair
+# after 2. On this floorplan's first full build the violations fell from
+# 46,997 to 1,783 in the first eight iterations and then by about 100 an
+# iteration (1,649 to 1,435 over iterations 9 to 11), at 5 to 14 minutes an
+# iteration at 14 threads, in the overflowed middle of the strip; the 64
+# iterations of the router's default and three antenna rounds of as many
+# would have run for hours. The stage runs at 14 threads (flow/backend.mk).
+# What remains stands in the sign-off report. A trial run may set other
+# counts.
+set iterations 8
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
-set antenna_iterations 8
+set antenna_iterations 2
 if {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)]} {
   set antenna_iterations $::env(ANTENNA_ROUTE_ITERATIONS)
 }
