@@ -200,3 +200,12 @@ and on global route parasitics after global routing.
      - 701 after ten iterations of the stage
      - not run
      - not measured
+   * - first full pass to GDS, commit 7e9a269
+     - 62,357 cells, 32 entries
+     - GDS and the full sign-off report (detailed routing stopped after 8 iterations and one antenna round of 2)
+     - -2.265 extracted, in sign-off (-1.41 at global route after repair, -0.19 after the tree, +0.02 placed)
+     - -426.7 extracted (785 endpoints)
+     - -0.128 extracted at ff (4 endpoints)
+     - 665 after ten iterations of the stage
+     - 2,629 (kit deck); 8,939 LEF-rule violations and 2,946 shorts in sign-off's routing check
+     - 716,180 (sign-off's cell area)
