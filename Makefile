@@ -12,6 +12,7 @@ all: place
 -include scripts/netlist.mk
 -include scripts/targets.mk
 -include eco/eco.mk
+-include flow/views.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module shrew_sbc \

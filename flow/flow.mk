@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 OPENROAD_RUN := openroad -threads $(THREADS) -no_init -exit
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: views synth floorplan gplace place picture check-floorplan check-placed check-floorplan-bad FORCE
+.PHONY: sram-views synth floorplan gplace place picture check-floorplan check-placed check-floorplan-bad FORCE
 FORCE:
 
 # a stage runs again only when the hash of its inputs changes, and the hash
@@ -25,7 +25,7 @@ endef
 
 # run-time sram views
 VIEW_FILES := $(foreach sram,$(SRAMS),$(SBC_VIEWS)/$(sram).lef $(SBC_VIEWS)/$(sram).lib)
-views: $(VIEW_FILES)
+sram-views: $(VIEW_FILES)
 
 # the kit's 0.04 ns limit on the address and mask pins is below any driver's
 # slew, and the library's default of 0.5 ns then holds for them
