@@ -21,3 +21,44 @@ eco-lint: $(ECO_RTL)/patched
 	  $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
 	  $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	  $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# the ECO on the routed base database: the delta logic is synthesized alone and
+# joined to the base netlist in OpenROAD
+BASE_FLOW ?= $(FLOW_BUILD)
+ECO_FLOW ?= $(ECO_BUILD)/layout
+ECO_DELTA_FILES := $(wildcard eco/delta/*.sv)
+ECO_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/^\#$$/p' $(FLOW_HOME)/platforms/sky130hd/config.mk | grep -o 'sky130_fd_sc_hd__[a-z0-9_]*') \
+	sky130_fd_sc_hd__edfxbp_1
+
+.PHONY: eco-delta eco-db eco-count
+
+eco-count: $(ECO_FLOW)/cell_count.rpt
+
+eco-delta: $(ECO_FLOW)/delta.v
+
+$(ECO_FLOW)/delta.v: eco/synth.tcl $(ECO_DELTA_FILES)
+	@mkdir -p $(@D)
+	ECO_BUILD=$(ECO_FLOW) ECO_DELTA_FILES="$(ECO_DELTA_FILES)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  yosys -c eco/synth.tcl > $(ECO_FLOW)/delta.log 2>&1 || { tail -20 $(ECO_FLOW)/delta.log; exit 1; }
+	@grep -m1 'cells$$' $(ECO_FLOW)/delta_stat.txt
+
+# BASE_FLOW holds the routed base build (5_2_route.odb and its views); the
+# sram views are copied, since the final stage reads them from its own folder
+$(ECO_FLOW)/views: $(BASE_FLOW)/views
+	@mkdir -p $(ECO_FLOW)
+	rm -rf $@
+	cp -r $< $@
+
+$(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/delta.v eco/eco.tcl $(STAGE_INPUTS) $(BASE_FLOW)/5_2_route.odb | $(ECO_FLOW)/views
+	FLOW_BUILD=$(BASE_FLOW) BASE_FLOW=$(BASE_FLOW) ECO_FLOW=$(ECO_FLOW) \
+	  openroad -threads $(THREADS) -no_init -exit eco/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -30 $(ECO_FLOW)/eco.log; exit 1; }
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_2_route.odb flow/final.tcl
+	FLOW_BUILD=$(ECO_FLOW) openroad -threads $(THREADS) -no_init -exit flow/final.tcl > $(ECO_FLOW)/final.log 2>&1 || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
+
+# cells added, removed, resized and moved against the base's routed database
+$(ECO_FLOW)/cell_count.rpt: $(ECO_FLOW)/5_2_route.odb eco/count.tcl
+	COUNT_BASE=$(BASE_FLOW)/5_2_route.odb COUNT_ECO=$< COUNT_REPORT=$@ \
+	  openroad -no_init -exit eco/count.tcl | grep -E '^(added|removed|resized|moved|cells)'
+
+eco-db: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/cell_count.rpt

@@ -1,0 +1,189 @@
+module sbc_eco (
+  input  logic        registers_apb_clk,
+  input  logic        registers_apb_rst_n,
+  input  logic [11:2] registers_paddr,
+  input  logic        registers_psel,
+  input  logic        registers_penable,
+  input  logic        registers_pwrite,
+  input  logic [11:8] registers_pwdata,
+  input  logic        registers_pready,
+  input  logic        registers_pslverr,
+  input  logic        registers_calib_idle,
+  input  logic        registers_calib_req,
+  input  logic [11:8] registers_prdata_next_base,
+  input  logic        registers_core_clk,
+  input  logic        registers_core_rst_n,
+  input  logic        registers_capture,
+  input  logic        registers_commit,
+  output logic [11:8] registers_prdata_next,
+
+  input  logic [59:0] classifier_data,
+  input  logic [11:0] classifier_east_edge,
+  input  logic [11:0] classifier_north_edge,
+  input  logic [11:0] classifier_x_end,
+  input  logic        classifier_cut_east_base,
+  input  logic        classifier_cut_north_base,
+  input  logic [6:0]  classifier_key_base,
+  input  logic [15:0] classifier_start_base,
+  input  logic [15:0] classifier_end_base,
+  input  logic [5:0]  classifier_north_key,
+  input  logic [15:0] classifier_north_start,
+  input  logic [15:0] classifier_north_end,
+  output logic [6:0]  classifier_key,
+  output logic [15:0] classifier_start,
+  output logic [15:0] classifier_end_point,
+  output logic        classifier_cut_east,
+  output logic        classifier_cut_north,
+
+  input  logic        splitter_stage4_clk,
+  input  logic        splitter_stage5_clk,
+  input  logic        splitter_load,
+  input  logic        splitter_tracker_done,
+  input  logic [15:0] splitter_x,
+  input  logic [15:0] splitter_y,
+  input  logic [15:0] splitter_east_cut_base,
+  input  logic [15:0] splitter_north_cut_base,
+  input  logic        splitter_pe_base,
+  input  logic        splitter_pn_base,
+  input  logic        splitter_tracker_phase_base,
+  input  logic        splitter_cut_east_base,
+  input  logic        splitter_cut_north_base,
+  input  logic        splitter_first_base,
+  input  logic        splitter_second_base,
+  input  logic        splitter_east_field_edge,
+  input  logic        splitter_north_field_edge,
+  input  logic [1:0]  splitter_corner_queue,
+  input  logic        splitter_live_present_base,
+  input  logic        splitter_far_present_base,
+  input  logic [3:0]  splitter_far_offset_base,
+  input  logic [2:0]  splitter_far_bits_base,
+  input  logic [3:0]  splitter_corner_offset_base,
+  input  logic [3:0]  splitter_corner_bits_base,
+  input  logic [15:0] splitter_corner_free_base,
+  output logic [15:0] splitter_east_cut,
+  output logic [15:0] splitter_north_cut,
+  output logic        splitter_pe,
+  output logic        splitter_pn,
+  output logic        splitter_tracker_phase,
+  output logic        splitter_cut_east,
+  output logic        splitter_cut_north,
+  output logic        splitter_first,
+  output logic        splitter_second,
+  output logic        splitter_corner_present,
+  output logic        splitter_live_present,
+  output logic        splitter_far_present,
+  output logic [3:0]  splitter_far_offset,
+  output logic [2:0]  splitter_far_bits,
+  output logic [3:0]  splitter_corner_offset,
+  output logic [3:0]  splitter_corner_bits,
+  output logic [15:0] splitter_corner_free,
+
+  input  logic [87:0] merge_lane0_base,
+  input  logic [87:0] merge_lane1_base,
+  output logic [10:4] merge_lane0,
+  output logic [10:4] merge_lane1
+);
+
+  logic [3:0] threshold;
+  logic       fold_east;
+  logic       fold_north;
+
+  sbc_eco_registers u_registers (
+    .apb_clk          (registers_apb_clk),
+    .apb_rst_n        (registers_apb_rst_n),
+    .paddr            (registers_paddr),
+    .psel             (registers_psel),
+    .penable          (registers_penable),
+    .pwrite           (registers_pwrite),
+    .pwdata           (registers_pwdata),
+    .pready           (registers_pready),
+    .pslverr          (registers_pslverr),
+    .calib_idle       (registers_calib_idle),
+    .calib_req        (registers_calib_req),
+    .prdata_next_base (registers_prdata_next_base),
+    .core_clk         (registers_core_clk),
+    .core_rst_n       (registers_core_rst_n),
+    .capture          (registers_capture),
+    .commit           (registers_commit),
+    .prdata_next      (registers_prdata_next),
+    .threshold        (threshold)
+  );
+
+  sbc_eco_classifier u_classifier (
+    .data           (classifier_data),
+    .east_edge      (classifier_east_edge),
+    .north_edge     (classifier_north_edge),
+    .x_end          (classifier_x_end),
+    .threshold      (threshold),
+    .cut_east_base  (classifier_cut_east_base),
+    .cut_north_base (classifier_cut_north_base),
+    .key_base       (classifier_key_base),
+    .start_base     (classifier_start_base),
+    .end_base       (classifier_end_base),
+    .north_key      (classifier_north_key),
+    .north_start    (classifier_north_start),
+    .north_end      (classifier_north_end),
+    .key            (classifier_key),
+    .start          (classifier_start),
+    .end_point      (classifier_end_point),
+    .cut_east       (classifier_cut_east),
+    .cut_north      (classifier_cut_north),
+    .fold_east      (fold_east),
+    .fold_north     (fold_north)
+  );
+
+  sbc_eco_splitter u_splitter (
+    .stage4_clk          (splitter_stage4_clk),
+    .stage5_clk          (splitter_stage5_clk),
+    .load                (splitter_load),
+    .tracker_done        (splitter_tracker_done),
+    .fold_east_in        (fold_east),
+    .fold_north_in       (fold_north),
+    .x                   (splitter_x),
+    .y                   (splitter_y),
+    .east_cut_base       (splitter_east_cut_base),
+    .north_cut_base      (splitter_north_cut_base),
+    .pe_base             (splitter_pe_base),
+    .pn_base             (splitter_pn_base),
+    .tracker_phase_base  (splitter_tracker_phase_base),
+    .cut_east_base       (splitter_cut_east_base),
+    .cut_north_base      (splitter_cut_north_base),
+    .first_base          (splitter_first_base),
+    .second_base         (splitter_second_base),
+    .east_field_edge     (splitter_east_field_edge),
+    .north_field_edge    (splitter_north_field_edge),
+    .corner_queue        (splitter_corner_queue),
+    .live_present_base   (splitter_live_present_base),
+    .far_present_base    (splitter_far_present_base),
+    .far_offset_base     (splitter_far_offset_base),
+    .far_bits_base       (splitter_far_bits_base),
+    .corner_offset_base  (splitter_corner_offset_base),
+    .corner_bits_base    (splitter_corner_bits_base),
+    .corner_free_base    (splitter_corner_free_base),
+    .east_cut            (splitter_east_cut),
+    .north_cut           (splitter_north_cut),
+    .pe                  (splitter_pe),
+    .pn                  (splitter_pn),
+    .tracker_phase       (splitter_tracker_phase),
+    .cut_east            (splitter_cut_east),
+    .cut_north           (splitter_cut_north),
+    .first               (splitter_first),
+    .second              (splitter_second),
+    .corner_present      (splitter_corner_present),
+    .live_present        (splitter_live_present),
+    .far_present         (splitter_far_present),
+    .far_offset          (splitter_far_offset),
+    .far_bits            (splitter_far_bits),
+    .corner_offset       (splitter_corner_offset),
+    .corner_bits         (splitter_corner_bits),
+    .corner_free         (splitter_corner_free)
+  );
+
+  sbc_eco_merge u_merge (
+    .lane0_base (merge_lane0_base),
+    .lane1_base (merge_lane1_base),
+    .lane0      (merge_lane0),
+    .lane1      (merge_lane1)
+  );
+
+endmodule

@@ -1,0 +1,62 @@
+module sbc_eco_registers (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  input  logic [11:2] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:8] pwdata,
+  input  logic        pready,
+  input  logic        pslverr,
+  input  logic        calib_idle,
+  input  logic        calib_req,
+  input  logic [11:8] prdata_next_base,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        capture,
+  input  logic        commit,
+
+  output logic [11:8] prdata_next,
+  output logic [3:0]  threshold
+);
+
+  // SEAM bits 11:8 in the APB domain
+  logic       seam;
+  logic       write;
+  logic       read;
+  logic [3:0] apb_threshold;
+
+  assign seam = paddr == 10'd2;
+  assign write = psel && penable && pready && pwrite && !pslverr && seam;
+  assign read = psel && (!penable || !pready) && !pwrite && (calib_idle || calib_req) && seam;
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_threshold <= '0;
+    end else if (write) begin
+      apb_threshold <= pwdata;
+    end
+  end
+
+  // the base read data is 0 in these bits for SEAM
+  assign prdata_next = prdata_next_base | {4{read}} & apb_threshold;
+
+  // settings capture register and the core's copy
+  logic [3:0] captured;
+
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      captured <= apb_threshold;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      threshold <= '0;
+    end else if (commit) begin
+      threshold <= captured;
+    end
+  end
+
+endmodule

@@ -1,0 +1,497 @@
+source flow/open.tcl
+set eco $::env(ECO_FLOW)
+read_db $::env(BASE_FLOW)/5_2_route.odb
+source flow/repair.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the global router follows every edit from here, with the routing stage's
+# layer adjustments
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental -allow_congestion
+
+# base nets by name, by a pin of a named instance, or behind the input buffer
+# of a port
+proc base_net {spec} {
+  set block [ord::get_db_block]
+  lassign $spec kind port pin
+  set name [string map {[ \\[ ] \\]} $port]
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no instance $name"
+      }
+      set net [[$inst findITerm $pin] getNet]
+    }
+    port {
+      set net [[$block findBTerm $port] getNet]
+      foreach iterm [$net getITerms] {
+        if {[string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+          set net [[[$iterm getInst] findITerm X] getNet]
+          break
+        }
+      }
+    }
+  }
+  if {$net eq "NULL"} {
+    error "no net for $spec"
+  }
+  return $net
+}
+
+# delta ports on the base: port, first bit, last bit, base net of each bit
+# (%d is the bit plus the offset), offset
+set inputs {
+  registers_apb_clk 0 0 {pin u_apb/settings_payload\[37\]$_DFFE_PN0P_ CLK} 0
+  registers_apb_rst_n 0 0 {pin u_apb/settings_payload\[37\]$_DFFE_PN0P_ RESET_B} 0
+  registers_paddr 2 11 {port apb_paddr\[%d\]} 0
+  registers_psel 0 0 {port apb_psel} 0
+  registers_penable 0 0 {port apb_penable} 0
+  registers_pwrite 0 0 {port apb_pwrite} 0
+  registers_pwdata 8 11 {port apb_pwdata\[%d\]} 0
+  registers_pready 0 0 {pin u_apb/pready$_DFF_PN0_ Q} 0
+  registers_pslverr 0 0 {pin u_apb/pslverr$_DFFE_PN0P_ Q} 0
+  registers_calib_idle 0 0 {net u_apb/calib_idle} 0
+  registers_calib_req 0 0 {pin u_apb/u_calib_link/req$_DFF_PN0_ Q} 0
+  registers_prdata_next_base 8 11 {pin u_apb/prdata\[%d\]$_DFFE_PN0P_ D} 0
+  registers_core_clk 0 0 {pin u_link/u_settings_link/captured\[64\]$_DFFE_PP_ CLK} 0
+  registers_core_rst_n 0 0 {pin u_link/settings\[40\]$_DFFE_PN1P_ SET_B} 0
+  registers_capture 0 0 {pin u_link/u_settings_link/captured\[64\]$_DFFE_PP_ DE} 0
+  registers_commit 0 0 {net u_link/settings_commit} 0
+  classifier_data 0 59 {net u_front/classified_data\[%d\]} 0
+  classifier_east_edge 0 11 {net u_front/classified_east_edge\[%d\]} 0
+  classifier_north_edge 0 11 {net u_front/classified_north_edge\[%d\]} 0
+  classifier_x_end 0 11 {net u_front/classified_north_end\[%d\]} 0
+  classifier_cut_east_base 0 0 {net u_front/classified_cut_east} 0
+  classifier_cut_north_base 0 0 {net u_front/classified_cut_north} 0
+  classifier_key_base 0 6 {net u_front/classified_key\[%d\]} 0
+  classifier_start_base 0 15 {net u_front/classified_start\[%d\]} 0
+  classifier_end_base 0 15 {net u_front/classified_end\[%d\]} 0
+  classifier_north_key 0 5 {net u_front/classified_north_key\[%d\]} 0
+  classifier_north_start 0 15 {net u_front/classified_north_start\[%d\]} 0
+  classifier_north_end 0 15 {net u_front/classified_north_end\[%d\]} 0
+  splitter_stage4_clk 0 0 {pin u_front/u_splitter/stage4_cut_east$_DFFE_PP_ CLK} 0
+  splitter_load 0 0 {pin u_front/u_splitter/stage4_cut_east$_DFFE_PP_ DE} 0
+  splitter_stage5_clk 0 0 {pin u_front/u_splitter/stage5_cut_east$_DFFE_PP_ CLK} 0
+  splitter_tracker_done 0 0 {pin u_front/u_splitter/stage5_cut_east$_DFFE_PP_ DE} 0
+  splitter_x 0 15 {pin u_front/u_splitter/stage5_data\[%d\]$_DFFE_PP_ Q} 0
+  splitter_y 0 15 {pin u_front/u_splitter/stage5_data\[%d\]$_DFFE_PP_ Q} 16
+  splitter_east_cut_base 0 15 {pin u_front/u_splitter/east_cut\[%d\]$_DFFE_PP_ Q} 0
+  splitter_north_cut_base 0 15 {pin u_front/u_splitter/north_cut\[%d\]$_DFFE_PP_ Q} 0
+  splitter_pe_base 0 0 {pin u_front/u_splitter/pe$_DFFE_PP_ Q} 0
+  splitter_pn_base 0 0 {pin u_front/u_splitter/pn$_DFFE_PP_ Q} 0
+  splitter_tracker_phase_base 0 0 {net u_front/tracker_phase} 0
+  splitter_cut_east_base 0 0 {pin u_front/u_splitter/stage5_cut_east$_DFFE_PP_ Q} 0
+  splitter_cut_north_base 0 0 {pin u_front/u_splitter/stage5_cut_north$_DFFE_PP_ Q} 0
+  splitter_first_base 0 0 {pin u_front/u_splitter/stage5_first$_DFFE_PN0P_ Q} 0
+  splitter_second_base 0 0 {pin u_front/u_splitter/out_corner_present$_DFFE_PN0P_ Q} 0
+  splitter_east_field_edge 0 0 {pin u_front/u_splitter/stage5_east_field_edge$_DFFE_PP_ Q} 0
+  splitter_north_field_edge 0 0 {pin u_front/u_splitter/stage5_north_field_edge$_DFFE_PP_ Q} 0
+  splitter_corner_queue 0 1 {net u_front/split_corner_queue\[%d\]} 0
+  splitter_live_present_base 0 0 {net u_front/split_live_present} 0
+  splitter_far_present_base 0 0 {net u_front/split_far_present} 0
+  splitter_far_offset_base 0 3 {net u_front/split_far_word\[%d\]} 60
+  splitter_far_bits_base 0 2 {net u_front/split_far_word\[%d\]} 44
+  splitter_corner_offset_base 0 3 {net u_front/split_corner_word\[%d\]} 60
+  splitter_corner_bits_base 0 3 {net u_front/split_corner_word\[%d\]} 44
+  splitter_corner_free_base 0 15 {net u_front/split_corner_word\[%d\]} 0
+  merge_lane0_base 0 87 {net lane_record\[%d\]} 88
+  merge_lane1_base 0 87 {net lane_record\[%d\]} 0
+}
+
+# Each delta output takes over the sinks of a base net that lie in its scope
+# (an instance name pattern) and whose fan-out reaches only the endpoints
+# given, so that one net can feed the old and the new function. A sink whose
+# fan-out reaches both kinds stops the stage.
+set outputs [string map {ROUTER ^u_front/u_router/ PIECES ^u_front/split_(live|far_|corner_word|corner_queue)} {
+  registers_prdata_next 8 11 {pin u_apb/prdata\[%d\]$_DFFE_PN0P_ D} 0 {^u_apb/prdata\[%d\]\$} {}
+  classifier_key 0 6 {net u_front/classified_key\[%d\]} 0 {^u_front/u_tracker/} {}
+  classifier_start 0 15 {net u_front/classified_start\[%d\]} 0 {^u_front/u_tracker/} {}
+  classifier_end_point 0 15 {net u_front/classified_end\[%d\]} 0 {^u_front/u_tracker/} {}
+  classifier_cut_east 0 0 {net u_front/classified_cut_east} 0 {^u_front/(_|u_tracker/|u_splitter/)} {}
+  classifier_cut_north 0 0 {net u_front/classified_cut_north} 0 {^u_front/(_|u_tracker/|u_splitter/)} {}
+  splitter_east_cut 0 15 {pin u_front/u_splitter/east_cut\[%d\]$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
+  splitter_north_cut 0 15 {pin u_front/u_splitter/north_cut\[%d\]$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
+  splitter_pe 0 0 {pin u_front/u_splitter/pe$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
+  splitter_pn 0 0 {pin u_front/u_splitter/pn$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
+  splitter_tracker_phase 0 0 {net u_front/tracker_phase} 0 {^u_front/u_splitter/} PIECES
+  splitter_cut_east 0 0 {pin u_front/u_splitter/stage5_cut_east$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
+  splitter_cut_north 0 0 {pin u_front/u_splitter/stage5_cut_north$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
+  splitter_first 0 0 {pin u_front/u_splitter/stage5_first$_DFFE_PN0P_ Q} 0 {^u_front/u_splitter/} PIECES
+  splitter_second 0 0 {pin u_front/u_splitter/out_corner_present$_DFFE_PN0P_ Q} 0 {^u_front/u_splitter/} PIECES
+  splitter_corner_present 0 0 {pin u_front/u_splitter/out_corner_present$_DFFE_PN0P_ Q} 0 ROUTER {}
+  splitter_live_present 0 0 {net u_front/split_live_present} 0 ROUTER {}
+  splitter_far_present 0 0 {net u_front/split_far_present} 0 ROUTER {}
+  splitter_far_offset 0 3 {net u_front/split_far_word\[%d\]} 60 ROUTER {far_word\[%d\]\$}
+  splitter_far_bits 0 2 {net u_front/split_far_word\[%d\]} 44 ROUTER {far_word\[%d\]\$}
+  splitter_corner_offset 0 3 {net u_front/split_corner_word\[%d\]} 60 ROUTER {corner_word\[%d\]\$}
+  splitter_corner_bits 0 3 {net u_front/split_corner_word\[%d\]} 44 ROUTER {corner_word\[%d\]\$}
+  splitter_corner_free 0 15 {net u_front/split_corner_word\[%d\]} 0 ROUTER {corner_word\[%d\]\$}
+  merge_lane0 4 10 {net lane_record\[%d\]} 88 {^u_lane0/} {}
+  merge_lane1 4 10 {net lane_record\[%d\]} 0 {^u_lane1/} {}
+}]
+
+# new registers: name in the delta, base name (%d is the bit plus the
+# offset), offset, and the register after which it joins the scan chain
+set registers {
+  u_registers.apb_threshold u_apb/sliver_threshold\[%d\] 0 u_apb/settings_payload\[37\]$_DFFE_PN0P_
+  u_registers.captured u_link/u_settings_link/captured\[%d\] 65 u_link/u_settings_link/captured\[64\]$_DFFE_PP_
+  threshold u_link/sliver_threshold\[%d\] 0 u_link/settings\[40\]$_DFFE_PN1P_
+  u_splitter.stage4_fold_east u_front/u_splitter/stage4_fold_east 0 u_front/u_splitter/stage4_cut_east$_DFFE_PP_
+  u_splitter.stage4_fold_north u_front/u_splitter/stage4_fold_north 0 u_front/u_splitter/stage4_cut_north$_DFFE_PP_
+  u_splitter.stage5_fold_east u_front/u_splitter/stage5_fold_east 0 u_front/u_splitter/stage5_cut_east$_DFFE_PP_
+  u_splitter.stage5_fold_north u_front/u_splitter/stage5_fold_north 0 u_front/u_splitter/stage5_cut_north$_DFFE_PP_
+}
+
+proc bit_spec {spec bit offset} {
+  return [lmap word $spec {format $word [expr {$bit + $offset}]}]
+}
+
+# delta netlist: one flat module of kit cells, written by eco/synth.tcl
+set text [read [open $eco/delta.v]]
+if {[regexp {\n\s*assign } $text]} {
+  error "the delta netlist has assignments"
+}
+set cells [regexp -all -inline {\n\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(([^;]*)\);} $text]
+
+# delta port bits become the base nets, other delta nets are created
+set nets {}
+foreach {port first last spec offset} $inputs {
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    dict set nets "$port\[$bit\]" [base_net [bit_spec $spec $bit $offset]]
+    if {$first == $last} {
+      dict set nets $port [dict get $nets "$port\[$bit\]"]
+    }
+  }
+}
+proc delta_net {name} {
+  global nets
+  set name [regsub -all {\s} [string trimleft [string trim $name] \\] ""]
+  if {![dict exists $nets $name]} {
+    dict set nets $name [odb::dbNet_create [ord::get_db_block] "eco_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+  }
+  return [dict get $nets $name]
+}
+
+set added {}
+set count 0
+foreach {match master name pins} $cells {
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_cell_$count"]
+  incr count
+  lappend added $inst
+  foreach {pin_match pin net_name} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+    [$inst findITerm $pin] connect [delta_net $net_name]
+  }
+}
+puts "[llength $added] delta cells created"
+
+# new registers take their base names, scan twins, and the clock leaf, scan
+# enable and chain position of a register of their stage
+set flops 0
+foreach inst $added {
+  set q [$inst findITerm Q]
+  if {$q eq "NULL"} continue
+  set q_name [string map {eco_ ""} [[$q getNet] getName]]
+  set named 0
+  foreach {delta_name base_name offset after} $registers {
+    set pattern "^[regsub -all {[^A-Za-z0-9_]} $delta_name _](_(\[0-9\]+)_)?\$"
+    if {![regexp $pattern $q_name -> - bit]} continue
+    if {$bit eq ""} {
+      set bit 0
+    }
+    set name [string map {[ \\[ ] \\]} [format $base_name [expr {$bit + $offset}]]]
+    set master [$db findMaster [regsub {__(e?df)} [[$inst getMaster] getName] {__s\1}]]
+    set nets_of {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets_of [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set index [lsearch $added $inst]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    lset added $index $inst
+    dict for {pin net} $nets_of {
+      [$inst findITerm $pin] connect $net
+    }
+    set reference [$block findInst [string map {[ \\[ ] \\]} $after]]
+    [$inst findITerm SCE] connect [[$reference findITerm SCE] getNet]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[$reference findITerm CLK] getNet]
+    set chain [[$reference findITerm Q] getNet]
+    foreach iterm [$chain getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect [[$inst findITerm Q] getNet]
+      }
+    }
+    [$inst findITerm SCD] connect $chain
+    set named 1
+    incr flops
+  }
+  if {!$named} {
+    error "delta register [$inst getName] ($q_name) has no base name"
+  }
+}
+puts "$flops registers joined the scan chains"
+
+# sinks of a net, looking through its buffers; diodes and scan inputs stay
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+proc sinks {net} {
+  global new_cells
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $new_cells [$inst getName]] || [string match *diode* $master]
+        || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {[regexp {__(clk)?buf_} $master]} {
+      lappend found {*}[sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# registers, macros and the module outputs named here end a fan-out
+set boundary {^(u_front/(classified|split)_|lane_record)}
+proc endpoints {iterm} {
+  global boundary
+  set ends {}
+  set todo [list $iterm]
+  set seen {}
+  while {[llength $todo]} {
+    set todo [lassign $todo iterm]
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__s?e?d[fl]|__sdl|clkgate} [$master getName]]} {
+      dict set ends [plain_name $inst] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[regexp $boundary [plain_name $net]]} {
+        dict set ends [plain_name $net] 1
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        dict set ends port 1
+      }
+      foreach next [$net getITerms] {
+        if {[$next isInputSignal]} {
+          lappend todo $next
+        }
+      }
+    }
+  }
+  return [dict keys $ends]
+}
+
+set new_cells {}
+foreach inst $added {
+  dict set new_cells [$inst getName] 1
+}
+
+# A sink whose fan-out reaches both the endpoints given and others is cloned,
+# and the clone takes the new net and the sinks on the given side.
+proc take {iterm new_net allow} {
+  global added new_cells touched
+  set ends [endpoints $iterm]
+  set inside [llength [lsearch -all -regexp $ends $allow]]
+  if {$inside == 0} {
+    return 0
+  }
+  if {$inside == [llength $ends]} {
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $new_net
+    return 1
+  }
+  set inst [$iterm getInst]
+  set block [$inst getBlock]
+  set clone [odb::dbInst_create $block [$inst getMaster] "eco_clone_[llength $added]"]
+  lappend added $clone
+  dict set new_cells [$clone getName] 1
+  set output [odb::dbNet_create $block "[$clone getName]_net"]
+  set taken 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set copy [$clone findITerm [[$pin getMTerm] getName]]
+    if {[$pin isOutputSignal]} {
+      $copy connect $output
+      foreach sink [sinks $net] {
+        incr taken [take $sink $output $allow]
+      }
+    } elseif {$pin eq $iterm} {
+      $copy connect $new_net
+    } else {
+      $copy connect $net
+    }
+  }
+  return [expr {$taken + 1}]
+}
+
+# substitution of the delta outputs
+set moved 0
+set touched {}
+foreach {port first last spec offset scope allow} $outputs {
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    set key [expr {$first == $last ? $port : "$port\[$bit\]"}]
+    set new_net [delta_net $key]
+    set base [base_net [bit_spec $spec $bit $offset]]
+    set scope_bit [lindex [bit_spec [list $scope] $bit $offset] 0]
+    set allow_bit [lindex [bit_spec [list $allow] $bit $offset] 0]
+    if {$allow_bit eq ""} {
+      set allow_bit .
+    }
+    set taken 0
+    foreach iterm [sinks $base] {
+      if {[regexp $scope_bit [plain_name [$iterm getInst]]]} {
+        incr taken [take $iterm $new_net $allow_bit]
+      }
+    }
+    if {$taken == 0} {
+      error "$key takes no sink of [$base getName]"
+    }
+    incr moved $taken
+  }
+}
+puts "$moved sinks moved to the delta outputs, [llength [lsearch -all [lmap inst $added {$inst getName}] eco_clone_*]] cells cloned"
+
+# cells whose outputs no longer reach anything are removed, buffers of the
+# moved sinks among them
+set removed {}
+set sweep 1
+while {$sweep} {
+  set sweep 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    if {[llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]} continue
+    set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[lsearch -regexp [lmap inst $drivers {[$inst getMaster] getName}] {__s?e?d[fl]|conb}] >= 0} continue
+    foreach inst $drivers {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          dict set touched [[$input getNet] getName] 1
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    set sweep 1
+  }
+}
+puts "[llength $removed] dead cells removed: $removed"
+
+# new cells start at the centre of the cells that they connect, taken over
+# three passes so that chains of new cells follow their neighbours
+set placed {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $added {
+    set x 0
+    set y 0
+    set n 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $new_cells [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} continue
+        lassign [$neighbour getLocation] nx ny
+        incr x $nx
+        incr y $ny
+        incr n
+      }
+    }
+    if {$n} {
+      $inst setLocation [expr {$x / $n}] [expr {$y / $n}]
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $placed [$inst getName]]} {
+    error "[$inst getName] has no placed neighbour"
+  }
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# only the new cells move: every other placed cell is locked while they are
+# legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# conb_1 needs a site of padding against npc.2, here only on new tie cells:
+# the base keeps its own tie cells where they stand
+set ties [lmap inst $added {expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? [$inst getName] : [continue]}}]
+if {[llength $ties]} {
+  set_placement_padding -instances $ties -left 1 -right 1
+}
+detailed_placement -max_displacement {200 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets that lost or gained a pin are routed again
+set rerouted {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  dict set rerouted $name 1
+}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "[dict size $rerouted] nets routed again"
+
+# The base database still has routing violations, so the router cannot end
+# clean on it: ECO_ROUTE_ITERATIONS caps its passes for a trial.
+set iterations 64
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  set iterations $::env(ECO_ROUTE_ITERATIONS)
+}
+file mkdir $eco/reports
+if {$iterations > 0} {
+  detailed_route -output_drc $eco/reports/5_2_route_drc.rpt -or_seed 7 -verbose 1 -droute_end_iter $iterations
+  check_antennas -report_file $eco/reports/5_2_route_antennas.log
+}
+
+global_connect
+check_supplies
+write_db $eco/5_2_route.odb
