@@ -232,7 +232,7 @@
            released[q].kind = PIECE_FAR;
 -          released[q].seam = east ? SEAM_VERTICAL : SEAM_HORIZONTAL;
 +          released[q].seam = east && !north_seam ? SEAM_VERTICAL : SEAM_HORIZONTAL;
-+          released[q].overlap = head_word[q][46];
++          released[q].overlap = head_word[q][47] ^ north_seam;
          end
          WORD_CORNER_SIDE: begin
            released[q].kind = east ? PIECE_SE : PIECE_NW;
