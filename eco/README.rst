@@ -141,6 +141,72 @@ A fourth formulation, which forms the straddle test as an 18-bit difference ``x 
 
 The revision does not fit the limit by this count. Without the merge, the touched modules still add 481 cells.
 
+ECO stage
+=========
+
+The ECO is a stage on the base's routed database (``5_2_route.odb``). The changed logic is written as delta modules in ``delta/``, whose inputs are nets of the base netlist with stable names (register outputs, ports behind their input buffers and the module-boundary nets that the hierarchical synthesis keeps) and whose outputs take over chosen sinks of base nets. ``synth.tcl`` synthesizes the delta alone with the flow's Yosys, the kit's typical library and the platform's dont-use list. ABC maps it with its cut-based area mapper, because the stock area script maps for delay first and gave 547 cells for the classifier's delta against 298.
+
+``eco.tcl`` then works in OpenROAD:
+
+1. It creates the delta's cells and connects their inputs to the base nets listed in the script.
+2. The 16 new registers take their RTL names, become scan flops, and join the clock leaf, scan enable and scan chain of a register of their own stage (for example ``stage4_fold_east`` after ``stage4_cut_east``).
+3. Each delta output takes over the sinks of a base net that lie in its scope (an instance name pattern) and whose fan-out reaches only the endpoints given. The search looks through buffers and leaves scan inputs and diodes alone. A sink whose fan-out reaches both sides is cloned.
+4. Cells whose outputs no longer reach anything are removed.
+5. New cells start at the centre of the cells that they connect and are legalized with every other cell locked.
+6. Nets that gained or lost a pin are routed again by an incremental global route and a detailed route. ``ECO_ROUTE_ITERATIONS`` caps the router's passes, and 0 leaves out the detailed route.
+
+The final stage of the flow (``flow/final.tcl``) then adds fill and writes the ECO's ``6_final`` files, and ``count.tcl`` compares the ECO's routed database with the base's.
+
+.. code-block:: sh
+
+   make eco-delta ECO_FLOW=build/eco/layout
+   make eco-db BASE_FLOW=<routed base build> ECO_FLOW=build/eco/layout THREADS=4
+
+The substitutions rest on four facts of the base netlist that are checked by the script (it stops when a scope takes no sink or a sink is mixed). The classifier's bit 6 of the tracker key is the inverted east crossing. The splitter's stage-5 edge registers are the cut positions (``east_cut``, ``north_cut``), and its phase registers are ``pe`` and ``pn``. The merge's lane records keep the head word in their data field.
+
+Cell count of the stage
+-----------------------
+
+The delta of commit 93bb2ba, run on the integration build's routed database with ``ECO_ROUTE_ITERATIONS=0`` at four threads (about 20 s to the incremental global route), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (synthesized alone)
+     - of which
+   * - registers (APB field, capture, core copy, read data)
+     - 34
+     - 12 flops
+   * - classifier (four width tests, tie decision, cut flags, tracker key select)
+     - 301
+     - 38 key, start and end multiplexers, 30 for ``y + h``
+   * - splitter (fold flags, folded cut, offsets, word bits)
+     - 134
+     - 4 flops, 32 cut multiplexers
+   * - merge (north-seam decode on the two lane records)
+     - 30
+     -
+   * - whole delta, synthesized together
+     - 484
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - against the base's ``5_2_route.odb``
+     - cells
+   * - added (484 delta cells and 2 clones of splitter gates)
+     - 486
+   * - removed (buffers of moved sinks and 6 splitter gates)
+     - 73
+   * - resized
+     - 0
+   * - moved
+     - 0
+
+The stage therefore adds 486 cells against the limit of 250. The width tests of the classifier are 60% of it, and no formulation of them tried so far comes near the budget on its own.
+
 Checks run
 ==========
 
@@ -158,10 +224,10 @@ Checks run
    * - the same ``test=errors`` with that one write changed to 0xFFFF_F0FF in a copy of the testbench under ``build/``
      - passes, so the rest of the run behaves as the base revision with the threshold at 0
 
-Not run: any test of the fold rule with the threshold above 0, because the model and testbench patches for the revision are not written yet. The corner folds, the east-queue decode and the hold-register cases therefore rest on reading only. The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Also not run are the timing of the patched RTL (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), equivalence of a netlist, and the ECO on the database.
+Not run: any test of the fold rule with the threshold above 0, because the model and testbench patches for the revision are not written yet. The corner folds, the east-queue decode and the hold-register cases therefore rest on reading only. The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Also not run are the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
 
 Open
 ====
 
-* The 250-cell limit is not met by the flow's synthesis (+608 in the touched modules). Not tried yet: a smaller splitter change (the folded cut's multiplexers and the offset subtractions), and an ECO synthesis of only the changed cones with the area script, which would also leave out the remapping of unchanged logic in the merge.
+* The 250-cell limit is not met. The flow's synthesis counts +608 in the touched modules, and the ECO stage, which synthesizes only the changed logic and reuses the base nets, adds 486 cells. The classifier's width tests take 301 of them. A cheaper patch needs a different test of the widths, since four exact tests modulo 2^12 cost about 45 cells each in any formulation tried.
 * The south piece of a west sliver carries its own slot in the pair tag, not its partner's, because the north piece has no slot yet when the south piece is enqueued.
