@@ -162,7 +162,7 @@ The final stage of the flow (``flow/final.tcl``) then adds fill and writes the E
    make eco-delta ECO_FLOW=build/eco/layout
    make eco-db BASE_FLOW=<routed base build> ECO_FLOW=build/eco/layout THREADS=4
 
-The substitutions rest on four facts of the base netlist that are checked by the script (it stops when a scope takes no sink or a sink is mixed). The classifier's bit 6 of the tracker key is the inverted east crossing. The splitter's stage-5 edge registers are the cut positions (``east_cut``, ``north_cut``), and its phase registers are ``pe`` and ``pn``. The merge's lane records keep the head word in their data field.
+The substitutions rest on three facts of the base netlist that are checked by the script (it stops when a scope takes no sink or a sink is mixed). The classifier's bit 6 of the tracker key is the inverted east crossing. The splitter's stage-5 edge registers are the cut positions (``east_cut``, ``north_cut``), and its phase registers are ``pe`` and ``pn``. The merge's lane records keep the head word in their data field.
 
 Cell count of the stage
 -----------------------
@@ -198,7 +198,7 @@ The delta of commit 93bb2ba, run on the integration build's routed database with
      - cells
    * - added (484 delta cells and 2 clones of splitter gates)
      - 486
-   * - removed (buffers of moved sinks and 6 splitter gates)
+   * - removed (buffers of moved sinks and 10 splitter gates)
      - 73
    * - resized
      - 0
