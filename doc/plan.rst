@@ -722,7 +722,7 @@ Modes, scan and clock gating
 
 The design is full scan, with nine chains: eight on core_clk (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on apb_clk (bit 8). No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL with the outputs tied low, and the chains are stitched by location after placement.
 
-Clock gates (sky130_fd_sc_hd__sdlclkp, test enable on scan_en) drive each queue body's pointers and macro-output capture registers, each head store and each corrector lane's data registers. Valid bits and credit counts stay on the free clock. The enqueue register and the credit capture register of a queue body also stay on the free clock and load at every edge, because the word and the credit that arrive over the long wire must be taken at the edge at which they arrive, before any local state could open a gate. A queue body's gate opens while its enqueue register holds a word, a refill read can be issued or is in flight, or its credit capture register holds a credit. While scan_en is high every macro's chip selects are held off.
+Clock gates (sky130_fd_sc_hd__sdlclkp, test enable on scan_en) drive each queue body's pointers and macro-output capture registers, each head store and each corrector lane's data registers. Valid bits and credit counts stay on the free clock. The enqueue register and the credit capture register of a queue body also stay on the free clock and load at every edge, because the word and the credit that arrive over the long wire must be taken at the edge at which they arrive, before any local state could open a gate. A queue body's gate opens while its enqueue register holds a word, a refill read can be issued or is in flight, or its credit capture register holds a credit. Every queue body's and head store's gate is also held open by a local register that is set by the core reset and clears at the first edge after its release, so the gated registers are cleared in reset and the release never reaches a gate's enable over the wire from the synchronizer. A corrector lane's first data register (stage 8) is on the free clock with in_valid as its enable, and the lane's gate opens only while stages 8 to 10 hold a piece, because in_valid comes from the merge's choice late in the cycle. While scan_en is high every macro's chip selects are held off.
 
 Synthesis adds no clock gates of its own. A trial that gated the banks of flops sharing an enable outside the tracker loop gave the clock tree stage several hundred gates to balance, and it padded core_clk to between 7.9 and 13.8 ns at ss (runs/synthesis_settings.rst).
 

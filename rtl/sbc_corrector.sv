@@ -73,12 +73,21 @@ module sbc_corrector
     end
   end
 
+  // stage 8 register on the free clock
+  // in_valid comes late from the merge's choice, so it enables this register
+  // and stays off the gate of the later stages.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      stage8 <= in_record;
+    end
+  end
+
   // data registers on the gated clock
   logic gated_clk;
 
   sbc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (in_valid || stage8_valid || stage9_valid || stage10_valid),
+    .enable    (stage8_valid || stage9_valid || stage10_valid),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -199,8 +208,6 @@ module sbc_corrector
 
   // pipeline
   always_ff @(posedge gated_clk) begin
-    stage8 <= in_record;
-
     stage9.data <= stage8_data;
     stage9.tag <= stage8_tag;
     stage9.epoch <= stage8.epoch;

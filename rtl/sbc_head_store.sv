@@ -118,8 +118,19 @@ module sbc_head_store #(
   // clock gate
   // The enable comes from registers only, and pop is covered by head_valid,
   // which keeps the merge's late choice off the gate. The gate also opens in
-  // reset, so that the gated registers are cleared from power-up.
-  assign gate_enable = !rst_n || refill_valid || head_valid;
+  // reset, so that the gated registers are cleared from power-up, through a
+  // local register that keeps the reset's release off the gate's enable.
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  assign gate_enable = reset_hold || refill_valid || head_valid;
 
   sbc_clock_gate u_gate (
     .clk       (clk),

@@ -179,7 +179,20 @@ module sbc_queue #(
   // clock gate
   // The gate also opens in reset, so that the gated registers are cleared even
   // when rst_n has been low since power-up and the clear sees no falling edge.
-  assign gate_enable = !rst_n || enqueue_pending || read_issue || credit_captured || read_valid || capture_valid || (|transport_valid);
+  // A local register holds it open, because the reset's release from the
+  // synchronizer at the west end reached the gate's enable too late, and it
+  // stays open for one cycle after the release.
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  assign gate_enable = reset_hold || enqueue_pending || read_issue || credit_captured || read_valid || capture_valid || (|transport_valid);
 
   sbc_clock_gate u_gate (
     .clk       (clk),
