@@ -114,22 +114,20 @@ dict for {trunk y} $trunk_rows {
 # each register joins the tap of its column, on the trunk of its side of the
 # macro row
 # The tracker's region straddles the boundary of the two middle columns, so its
-# registers all join the north tap of the column that holds its centre: split
-# between two taps that part at the root, the loop's paths carried the clock
-# derate on almost the whole insertion delay.
-set tracker_x 0
-set tracker_count 0
-foreach inst [$block getInsts] {
-  set group [$inst getGroup]
-  if {$group ne "NULL" && [$group getName] eq "tracker"} {
-    incr tracker_x [lindex [$inst getLocation] 0]
-    incr tracker_count
+# registers all join the north tap of the column that holds its west edge,
+# beside the front region's taps on the same quarter net: split between two
+# taps that part at the root, the paths from the loop to the router carried
+# the clock derate on almost the whole insertion delay.
+set tracker_west ""
+foreach region [$block getRegions] {
+  if {[$region getName] eq "tracker"} {
+    set tracker_west [[lindex [$region getBoundaries] 0] xMin]
   }
 }
-if {!$tracker_count} {
-  error "no cells in the tracker region"
+if {$tracker_west eq ""} {
+  error "no tracker region"
 }
-set tracker_tap [expr {min(7, max(0, int(($tracker_x / $tracker_count - [$core xMin]) / $column)))}]
+set tracker_tap [expr {min(7, max(0, int(($tracker_west - [$core xMin]) / $column)))}]
 proc tap_of {iterm} {
   global core column row_middle tracker_tap
   set inst [$iterm getInst]

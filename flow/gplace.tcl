@@ -135,8 +135,10 @@ foreach inst $tracker {
     lappend loop $inst
   }
 }
+# The calibration grid's port 1 capture flops join them, because the region
+# covers every dout1 pin on the grid's north face.
 foreach inst [$block getInsts] {
-  if {[regexp {^u_front[./]u_input[./]} [$inst getName]]} {
+  if {[regexp {^u_front[./]u_input[./]} [$inst getName]] || [regexp {^u_calib[./]u_ram[./]port1_read_data} [$inst getName]]} {
     lappend loop $inst
   }
 }
@@ -144,10 +146,10 @@ set backing [dict keys $backing]
 puts "backing array: $flops flops, [llength $backing] cells, [dict size $select] select cells"
 
 # tracker region
-# The loop is kept compact over the calibration grid, from the grid's halo to
-# the north edge, about 485 um high over the unturned grid. With only met3 as a
-# free horizontal layer the band routes the loop's wiring at about a third of
-# cell density, so its cells start at 32%.
+# The loop is kept over the calibration grid, from the grid's halo to the
+# north edge and across the grid's full width. Its global routes overflowed
+# by one track in about 300 routing cells at 32% over 633 um, where the
+# band's horizontal capacity is only met1 and met3.
 set calib [[sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" u_calib*]] getBBox]
 set centre [expr {([$calib xMin] + [$calib xMax]) / 2}]
 set small_top [$core yMin]
@@ -157,22 +159,20 @@ foreach inst [$block getInsts] {
   }
 }
 set bottom [expr {[$calib yMax] + 10 * $dbu}]
-set half_width [expr {round([cell_area $loop] / 0.32 / [ord::dbu_to_microns [expr {[$core yMax] - $bottom}]] / 2 * $dbu)}]
-set loop_west [expr {$centre - $half_width}]
-set loop_east [expr {$centre + $half_width}]
-if {$loop_west < [$calib xMin] || $loop_east > [$calib xMax]} {
-  error "the tracker region is wider than the calibration grid"
-}
+set loop_west [$calib xMin]
+set loop_east [$calib xMax]
 make_region tracker INCLUSIVE $loop_west $bottom $loop_east [$core yMax] $loop
 
 # front region
 # The classifier, splitter and router lie west of the loop at 35%, over the
-# NS macros. Left free they were pushed into both central channels by the
+# NS macros, with the front's event registers. Left free, those sat 2 mm west
+# beside the status counters at the end of paths from the tracker and the
+# shot pins. Left free they were pushed into both central channels by the
 # tracker's region, and their wiring then crossed the calibration grid. The
 # input buffer stays with the loop, under the shot pins.
 set front {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_front[./]u_(classifier|splitter|router)[./]} [$inst getName]]} {
+  if {[regexp {^u_front[./](u_(classifier|splitter|router)[./]|events)} [$inst getName]]} {
     lappend front $inst
   }
 }
@@ -210,6 +210,47 @@ make_region apb INCLUSIVE [$core xMin] [$core yMin] [expr {[$core xMin] + $width
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.45 -pad_left 1 -pad_right 1
+
+# capture flops at their macro pins
+# The placer drew each read capture flop towards the transport registers, up
+# to 1.6 mm from the dout pin that has half a cycle to reach it. Each now
+# stands just outside the macro's halo, facing its pin, and detailed
+# placement legalizes it there.
+set halo [expr {10 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)[./]port([01])_read_data\\?\[([0-9]+)\\?\]} [$inst getName] -> wrapper port bit]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set macro [$block findInst "$wrapper/u_macro"]
+  if {$macro eq "NULL"} {
+    error "no macro for [$inst getName]"
+  }
+  set pin [$macro findITerm "dout$port\[$bit\]"]
+  if {$pin eq "NULL"} {
+    error "no pin dout$port\[$bit\] on [$macro getName]"
+  }
+  set box [$macro getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {$pin_x <= [$box xMin]} {
+    set location [list [expr {[$box xMin] - $halo - $width}] $pin_y]
+  } elseif {$pin_x >= [$box xMax]} {
+    set location [list [expr {[$box xMax] + $halo}] $pin_y]
+  } elseif {$pin_y <= [$box yMin]} {
+    set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo - $height}]]
+  } else {
+    set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo}]]
+  }
+  $inst setLocation {*}$location
+  incr moved
+}
+puts "capture flops at their pins: $moved"
+if {$moved == 0} {
+  error "no capture flops found"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max
