@@ -211,16 +211,18 @@ make_region apb INCLUSIVE [$core xMin] [$core yMin] [expr {[$core xMin] + $width
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.45 -pad_left 1 -pad_right 1
 
-# capture flops at their macro pins
-# The placer drew each read capture flop towards the transport registers, up
-# to 1.6 mm from the dout pin that has half a cycle to reach it. Each now
-# stands just outside the macro's halo, facing its pin, and detailed
-# placement legalizes it there.
+# queue capture flops at their macro pins
+# The placer drew each queue's read capture flop towards the transport
+# registers, up to 1.6 mm from the dout pin that has half a cycle to reach it.
+# Each now stands just outside the macro's halo, facing its pin, and detailed
+# placement legalizes it there. The calibration grid's capture flops are left
+# to the placer and the tracker region: a row of them under the grid's south
+# face crowded the merge's corner of the west channel.
 set halo [expr {10 * $dbu}]
 set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^(.*)[./]port([01])_read_data\\?\[([0-9]+)\\?\]} [$inst getName] -> wrapper port bit]} continue
-  if {![[$inst getMaster] isSequential]} continue
+  if {![[$inst getMaster] isSequential] || [string match u_calib* $wrapper]} continue
   set macro [$block findInst "$wrapper/u_macro"]
   if {$macro eq "NULL"} {
     error "no macro for [$inst getName]"
@@ -247,7 +249,7 @@ foreach inst [$block getInsts] {
   $inst setLocation {*}$location
   incr moved
 }
-puts "capture flops at their pins: $moved"
+puts "queue capture flops at their pins: $moved"
 if {$moved == 0} {
   error "no capture flops found"
 }

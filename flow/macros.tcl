@@ -82,16 +82,17 @@ proc on_gcell_grid {top gcell edge} {
 set large_top [expr {[$core yMin] + ([$core dy] + [$large getWidth]) / 2 + 24 * $dbu}]
 set large_top [on_gcell_grid $large_top $gcell $edge]
 set large_y [expr {$large_top - [$large getWidth]}]
-# The calibration grid stands four routing cells (27.6 um) below the queue
+# The calibration grid stands six routing cells (41.4 um) below the queue
 # macros' lower edge. With the registered queue transport the band under the
 # grid overflowed in 2 routing cells at 40.5% density, while the tracker's
-# band over it overflowed in 785 at 43%, so the grid gives the tracker that
-# height. The ends of the band under the row keep their full height.
+# band over it overflowed in 785 at 43%, and in about 300 once four cells
+# lower, so the grid gives the tracker that height. The ends of the band
+# under the row keep their full height.
 set calib_y [expr {[on_gcell_grid [expr {$large_y + [$large getHeight]}] $gcell $edge] - [$large getHeight]}]
 if {$calib_y < $large_y} {
   set calib_y [expr {$calib_y + $gcell}]
 }
-set calib_y [expr {$calib_y - 4 * $gcell}]
+set calib_y [expr {$calib_y - 6 * $gcell}]
 set centred [expr {$large_y + ([$large getWidth] - [$small getWidth]) / 2}]
 set strap_pitch [expr {272 * $dbu / 10}]
 set small_y [expr {$large_y + 2244 * $dbu / 100}]

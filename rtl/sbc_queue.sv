@@ -83,7 +83,9 @@ module sbc_queue #(
 
   if (DEPTH == 256) begin : memory
     /* verilator lint_off PINCONNECTEMPTY */
-    sbc_sram_256x32 u_ram_lo (
+    sbc_sram_256x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_lo (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -97,7 +99,9 @@ module sbc_queue #(
       .port1_read_data  (capture_word[31:0])
     );
 
-    sbc_sram_256x32 u_ram_hi (
+    sbc_sram_256x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_hi (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -113,7 +117,9 @@ module sbc_queue #(
     /* verilator lint_on PINCONNECTEMPTY */
   end else begin : memory
     /* verilator lint_off PINCONNECTEMPTY */
-    sbc_sram_512x32 u_ram_lo (
+    sbc_sram_512x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_lo (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -127,7 +133,9 @@ module sbc_queue #(
       .port1_read_data  (capture_word[31:0])
     );
 
-    sbc_sram_512x32 u_ram_hi (
+    sbc_sram_512x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_hi (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),

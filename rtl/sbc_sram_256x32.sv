@@ -1,4 +1,6 @@
-module sbc_sram_256x32 (
+module sbc_sram_256x32 #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        capture_clk,
   input  logic        scan_en,
@@ -12,7 +14,10 @@ module sbc_sram_256x32 (
   output logic [31:0] port1_read_data
 );
 
+  // a port that only writes leaves its read data unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] port0_macro_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] port1_macro_data;
 
   // chip selects stay off while scan shifts
@@ -32,8 +37,16 @@ module sbc_sram_256x32 (
 
   // capture flops at the macro pins; read data is valid one cycle after the read
   always_ff @(posedge capture_clk) begin
-    port0_read_data <= port0_macro_data;
     port1_read_data <= port1_macro_data;
+  end
+
+  // a port that only writes gets no capture flops
+  if (PORT0_READ) begin : port0_capture
+    always_ff @(posedge capture_clk) begin
+      port0_read_data <= port0_macro_data;
+    end
+  end else begin : port0_unread
+    assign port0_read_data = '0;
   end
 
 endmodule
