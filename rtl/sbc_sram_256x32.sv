@@ -14,10 +14,7 @@ module sbc_sram_256x32 #(
   output logic [31:0] port1_read_data
 );
 
-  // a port that only writes leaves its read data unused
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] port0_macro_data;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] port1_macro_data;
 
   // chip selects stay off while scan shifts
@@ -40,13 +37,14 @@ module sbc_sram_256x32 #(
     port1_read_data <= port1_macro_data;
   end
 
-  // a port that only writes gets no capture flops
+  // A port that only writes gets no capture flops. Its dout pins pass through
+  // unregistered, because a constant output would cost a buffer per bit.
   if (PORT0_READ) begin : port0_capture
     always_ff @(posedge capture_clk) begin
       port0_read_data <= port0_macro_data;
     end
   end else begin : port0_unread
-    assign port0_read_data = '0;
+    assign port0_read_data = port0_macro_data;
   end
 
 endmodule
