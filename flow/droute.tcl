@@ -15,18 +15,16 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   puts "routing with the overflow listed in $congestion"
 }
 
-# The router runs until no violation is left, as long as global routing left
-# no overflow. With overflow (a trial build) it stops after 8 iterations and
-# one antenna round of 2, since on the first full build's overflowed centre
-# the violations fell by only about 100 an iteration after the eighth, at 5 to
-# 14 minutes an iteration at 14 threads. ROUTE_ITERATIONS and
-# ANTENNA_ROUTE_ITERATIONS override either count.
+# The router runs until no violation is left. Over overflow the antenna
+# rounds stay short: there each round's incremental global route stopped at
+# the overflow (GRT-0232). ROUTE_ITERATIONS and ANTENNA_ROUTE_ITERATIONS
+# override either count.
 set overflowed [expr {[file exists $congestion] && [file size $congestion] > 0}]
-set iterations [expr {$overflowed ? 8 : 64}]
+set iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
-set antenna_iterations [expr {$overflowed ? 2 : 64}]
+set antenna_iterations [expr {$overflowed ? 16 : 64}]
 if {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)]} {
   set antenna_iterations $::env(ANTENNA_ROUTE_ITERATIONS)
 }
