@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second reading of the plan against the requirements found five more cases (C1 to C5). Row L1 comes from global routing runs of the placed design and changes the plan's floorplan. Rows Q1 to Q9 come from the review of the registered queue transport, which split each queue into a body at its macros and a head store at the merge. Rows P1 to P5 come from the review of the floorplan change of the strip's centre (macro row 24 um north, one strap pair per channel), which was read while the first build of that floorplan with the new RTL ran. Rows F1 to F5 come from the review of the sliver-merge revision's specification and change that revision only. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``test=NAME``); run names refer to records under runs/.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second reading of the plan against the requirements found five more cases (C1 to C5). Row L1 comes from global routing runs of the placed design and changes the plan's floorplan. Rows Q1 to Q9 come from the review of the registered queue transport, which split each queue into a body at its macros and a head store at the merge. Rows P1 to P5 come from the review of the floorplan change of the strip's centre (macro row 24 um north, one strap pair per channel), which was read while the first build of that floorplan with the new RTL ran. Rows P6 to P9 come from the review of the closure change (gate enables from registers, capture flops at the queue macros' pins, the tracker region across the grid, the grid eight routing cells lower), which was read while that build's first global route and detailed routing ran. Rows F1 to F5 come from the review of the sliver-merge revision's specification and change that revision only. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``test=NAME``); run names refer to records under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P1
      - The tracker region straddles the boundary between the clock trunk's two middle taps (x 2,580.6 um against a region centre of 2,580.4 um), which part at the root. Loop paths across the centre then carry the 5% clock derate on almost the whole insertion delay: on the first pass's placement the trunk cost the loop 0.45 ns, which from +1.27 ns placed would leave about 0.8 ns before routing.
      - high
-     - Every register of the tracker region joins the north tap of the column that holds the region's centre (flow/cts.tcl).
+     - Every register of the tracker region joins one north tap, that of the column holding the region's west edge (tap 3), which it shares with the front region's quarter of the trunk (flow/cts.tcl). Taking the column of the region's mean x, as first written, picked tap 4 by 0.47 um and put the root split between the loop and the router.
      - ``make check-targets`` (tracker loop slack) on the build of that change, runs/integration_build.rst
    * - P2
      - The specification needs a region for the head stores and the merge below the calibration grid, but the placement script made none. On the first build with the new RTL the stores lay at x 1,514 to 3,642 um, up to 1.1 mm from the merge, whose compare reads all four.
@@ -151,7 +151,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - P3
      - The south band under the calibration grid, 683 um wide plus its two 200 um channels, cannot hold the merge and head stores at 45% together with the corrector lanes and output buffers that share it.
      - medium
-     - No merge region (see P2). The band under the grid overflowed in 2 routing cells at 40.5% cell density on the build without the region, and the calibration grid now stands four routing cells below the queue macros' lower edge to give the tracker's band that height.
+     - No merge region (see P2). The band under the grid overflowed in 2 routing cells at 40.5% cell density on the build without the region, and the calibration grid now stands eight routing cells below its position on the routing grid (50.84 um below the queue macros' lower edge) to give the tracker's band that height. See P7 for what this costs the band under the grid.
      - runs/integration_build.rst (global route overflow by place)
    * - P4
      - With one strap pair per channel, each met4 to met5 crossing is a single via4 cut, which carries up to 3.0 mA at three times the workload's activity against a rating of 2.49 mA.
@@ -163,6 +163,26 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The derivation uses 1.38e-7 A/um and 3.5 mV (0.19%).
      - doc/plan.rst, Power grid
+   * - P6
+     - The capture flop move took the pin's centre to pick the macro face, but every dout pin lies inside the outline, so all 32 flops of each queue macro went to one point above its north corner and ended 157 to 572 um from their pins after legalization, two macros' flops inside the front and backing regions.
+     - high
+     - The move picks the face that the pin box is nearest (flow/gplace.tcl). The closure build was placed before this fix.
+     - runs/closure_build.rst; not yet built with the fix
+   * - P7
+     - With the grid eight routing cells lower the band under it loses 12.6% of its rows, and the first global route overflows in 157 routing cells under and around the grid's south edge against 35 in the tracker's band.
+     - medium
+     - Open. The overflow now lies at the merge's south-west corner of the grid (merge, lane 0, lane records to lane 1), and the grid's height has to be set from both bands together.
+     - runs/closure_build.rst (overflow by place for four, six and eight cells)
+   * - P8
+     - The specification gave the grid's offset from the queue macros as 23.24 um and the script as 55.2 um, while the grid stands 50.84 um below their lower edge.
+     - low
+     - The specification gives 50.84 um.
+     - doc/plan.rst, Floorplan
+   * - P9
+     - The review table had no rows for the closure change, and P1 and P3 still described the earlier tap rule and grid position.
+     - low
+     - P1, P3 and these rows.
+     - this table
    * - F1
      - With P = 1000 and T = 8, corner (995, 900, 100, 200) has a west width of 5. The revision kept corners cut when a near sliver had a cut partner seam, so it left pieces 5 or 9 wide and recorded a seam on line {0, 0}.
      - high

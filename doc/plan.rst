@@ -790,7 +790,7 @@ The die is a strip of about 4.5:1 between the fracture engine (north) and the se
 
 The nine macros stand in one row, 24 um north of the middle of the strip, from west to east NF, NS, calibration grid, ES, EF, with a channel on each side of every macro: two of 200 um beside the calibration grid, which carry the live path and the centre's other north-south wiring, and eight of about 100 um. The eight queue macros are turned 90 degrees so that their two ports face the channels on either side. Each port's chip select, write enable and most address bits lie on a short face of its macro. Turned R270 or mirrored (MYR90), every queue macro has the enqueue port's control pins on the north face towards the router and the refill port's on the south face towards the head stores; the two differ in which long face takes the write data. NS_lo, NS_hi and NF_hi are R270 and the east queues MYR90, so that their write data faces away from the centre, and NF_lo is MYR90, so that both NF macros take their write data from the channel between them, where the NF write logic lies.
 
-The calibration grid lies unturned (R0), 683 um wide and 417 um high, with its lower edge 23.24 um below that of the 512x32 queue macros. Its top edge lies on the global routing grid like theirs, eight routing cells (55.2 um) lower, because the tracker's band over it overflowed global routing while the band under it did not. Four cells lower the band still overflowed in about 300 routing cells, and eight cleared it (runs/closure_build.rst). Port 0 (APB writes and lane 0) has its control pins on the west face and its data on the south face; port 1 (lane 1) has its control pins on the east face and its read data on the north face. Turned, the grid was 683 um high, and since the macros block met1 to met4 (met4 over all but the outer 7 um of each short end), no signal could cross the centre of the strip over that height: the tracker above it and the merge below it then carried the centre's horizontal wiring in bands of about 220 um and overflowed global routing. Unturned, it leaves a band of about 522 um above it for the tracker (runs/calibration_grid.rst, runs/centre_congestion.rst).
+The calibration grid lies unturned (R0), 683 um wide and 417 um high, with its lower edge 50.84 um below that of the 512x32 queue macros. Its top edge lies on the global routing grid like theirs, eight routing cells lower, because the tracker's band over it overflowed global routing. Four cells lower the tracker's band still overflowed in about 300 routing cells, and eight cells left 7 there, but the band under the grid then overflowed at the merge's corner (runs/closure_build.rst). Port 0 (APB writes and lane 0) has its control pins on the west face and its data on the south face; port 1 (lane 1) has its control pins on the east face and its read data on the north face. Turned, the grid was 683 um high, and since the macros block met1 to met4 (met4 over all but the outer 7 um of each short end), no signal could cross the centre of the strip over that height: the tracker above it and the merge below it then carried the centre's horizontal wiring in bands of about 220 um and overflowed global routing. Unturned, it leaves a band of about 522 um above it for the tracker (runs/calibration_grid.rst, runs/centre_congestion.rst).
 
 Four placement regions hold the units whose wiring would otherwise spread over the centre. Each is sized from its own cell area at global placement.
 
@@ -820,7 +820,7 @@ Four placement regions hold the units whose wiring would otherwise spread over t
 
 With signals on met1 to met4, met3 is the only horizontal layer that the cells leave mostly free. The tracker's region therefore holds its cells at under a third of density rather than the 60% that a compact loop would allow. It is as high as the band over the calibration grid allows and as wide as the grid, because the horizontal capacity across the middle of the loop grows only with the band's height. The backing array, which is read only by the restore of an operation's own line, is placed beside it. The band south of the row holds the merge at the calibration grid's south-west corner and the head stores, which the placer puts between the merge and their queues' transport registers, the corrector lanes beside them, the refill transport registers along the band towards the queues, and the output buffers under the lane pins. Each queue body lies in the channels beside its own macros (see Boundary queues, Queue bodies and head stores).
 
-Each queue's port 1 capture flops stand at their macro's dout pins, just outside the halo, where they are moved after global placement: left to the placer, the capture flops of u_queue_nf's lower macro lay 16 buffers from their pins, with half a cycle to reach them. The calibration grid's port 0 capture flops are left to the placer, which puts them near their pins on the south face. The queue macros' port 0 only writes, so it has no capture flops.
+Each queue's port 1 capture flops stand at their macro's dout pins, just outside the halo, where they are moved after global placement on the face that each pin is nearest: left to the placer, the capture flops of u_queue_nf's lower macro lay 16 buffers from their pins, with half a cycle to reach them. The calibration grid's port 0 capture flops are left to the placer, which puts them near their pins on the south face. The queue macros' port 0 only writes, so it has no capture flops.
 
 The head stores and the merge have no region of their own. Left to the placer, each head store lies between the merge and its queue's transport registers, up to 1.1 mm from the merge. A region below the calibration grid that held the merge and the four stores at 45% made the first global route overflow in 4,589 routing cells, 927 of them in the band under the grid and 1,401 in the channel west of it, against 683 without it (runs/integration_build.rst), so it is not used.
 
