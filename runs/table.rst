@@ -307,6 +307,42 @@ congestion iterations and the routing stage's layer adjustments.
      - 452 after ten iterations of the stage
      - not run
      - not measured
+   * - probe P1: gate enables from registers, event registers in the front region, tracker region across the grid, every capture flop moved, commit 84f4049 (runs/closure_build.rst)
+     - 52,409 cells, 32 entries
+     - global routing, stopped in repair
+     - -1.23 at global route before repair
+     - not read
+     - not read
+     - 1,104 after ten iterations of the stage
+     - not run
+     - not measured
+   * - probe P2: P1 with the calibration grid eight routing cells lower
+     - 52,409 cells, 32 entries
+     - global routing, stopped in repair
+     - -1.32 at global route before repair
+     - not read
+     - not read
+     - 1,183 after ten iterations of the stage
+     - not run
+     - not measured
+   * - probe Q1: no unread port 0 capture flops, grid six routing cells lower, commit 5641380
+     - 52,153 cells, 32 entries
+     - global routing, stopped in repair
+     - -1.59 at global route before repair
+     - -175.9 before repair
+     - -0.08 before repair
+     - 507 after ten iterations of the stage
+     - not run
+     - not measured
+   * - closure build: Q1 with the grid eight routing cells lower, commit fc02a76 (runs/closure_build.rst)
+     - 52,153 cells, 32 entries
+     - see runs/closure_build.rst for the sign-off figures
+     - -0.73 at global route after repair (-1.33 before; +0.06 placed)
+     - -71.2 at global route
+     - +0.05 at global route
+     - 526 after ten iterations of the stage
+     - see runs/closure_build.rst
+     - see runs/closure_build.rst
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
