@@ -83,7 +83,9 @@ module sbc_queue #(
 
   if (DEPTH == 256) begin : memory
     /* verilator lint_off PINCONNECTEMPTY */
-    sbc_sram_256x32 u_ram_lo (
+    sbc_sram_256x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_lo (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -97,7 +99,9 @@ module sbc_queue #(
       .port1_read_data  (capture_word[31:0])
     );
 
-    sbc_sram_256x32 u_ram_hi (
+    sbc_sram_256x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_hi (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -113,7 +117,9 @@ module sbc_queue #(
     /* verilator lint_on PINCONNECTEMPTY */
   end else begin : memory
     /* verilator lint_off PINCONNECTEMPTY */
-    sbc_sram_512x32 u_ram_lo (
+    sbc_sram_512x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_lo (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -127,7 +133,9 @@ module sbc_queue #(
       .port1_read_data  (capture_word[31:0])
     );
 
-    sbc_sram_512x32 u_ram_hi (
+    sbc_sram_512x32 #(
+      .PORT0_READ (1'b0)
+    ) u_ram_hi (
       .clk              (clk),
       .capture_clk      (gated_clk),
       .scan_en          (scan_en),
@@ -179,7 +187,20 @@ module sbc_queue #(
   // clock gate
   // The gate also opens in reset, so that the gated registers are cleared even
   // when rst_n has been low since power-up and the clear sees no falling edge.
-  assign gate_enable = !rst_n || enqueue_pending || read_issue || credit_captured || read_valid || capture_valid || (|transport_valid);
+  // A local register holds it open, because the reset's release from the
+  // synchronizer at the west end reached the gate's enable too late, and it
+  // stays open for one cycle after the release.
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  assign gate_enable = reset_hold || enqueue_pending || read_issue || credit_captured || read_valid || capture_valid || (|transport_valid);
 
   sbc_clock_gate u_gate (
     .clk       (clk),

@@ -1,4 +1,6 @@
-module sbc_sram_512x32 (
+module sbc_sram_512x32 #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        capture_clk,
   input  logic        scan_en,
@@ -32,8 +34,17 @@ module sbc_sram_512x32 (
 
   // capture flops at the macro pins; read data is valid one cycle after the read
   always_ff @(posedge capture_clk) begin
-    port0_read_data <= port0_macro_data;
     port1_read_data <= port1_macro_data;
+  end
+
+  // A port that only writes gets no capture flops. Its dout pins pass through
+  // unregistered, because a constant output would cost a buffer per bit.
+  if (PORT0_READ) begin : port0_capture
+    always_ff @(posedge capture_clk) begin
+      port0_read_data <= port0_macro_data;
+    end
+  end else begin : port0_unread
+    assign port0_read_data = port0_macro_data;
   end
 
 endmodule
