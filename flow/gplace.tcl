@@ -237,15 +237,14 @@ foreach inst [$block getInsts] {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  if {$pin_x <= [$box xMin]} {
-    set location [list [expr {[$box xMin] - $halo - $width}] $pin_y]
-  } elseif {$pin_x >= [$box xMax]} {
-    set location [list [expr {[$box xMax] + $halo}] $pin_y]
-  } elseif {$pin_y <= [$box yMin]} {
-    set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo - $height}]]
-  } else {
-    set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo}]]
-  }
+
+  # the pin lies inside the outline, on the face that it is nearest
+  set faces [list \
+    [list [expr {[$pin_box xMin] - [$box xMin]}] [expr {[$box xMin] - $halo - $width}] $pin_y] \
+    [list [expr {[$box xMax] - [$pin_box xMax]}] [expr {[$box xMax] + $halo}] $pin_y] \
+    [list [expr {[$pin_box yMin] - [$box yMin]}] [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo - $height}]] \
+    [list [expr {[$box yMax] - [$pin_box yMax]}] [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo}]]]
+  set location [lrange [lindex [lsort -integer -index 0 $faces] 0] 1 2]
   $inst setLocation {*}$location
   incr moved
 }
