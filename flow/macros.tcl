@@ -82,8 +82,8 @@ proc on_gcell_grid {top gcell edge} {
 set large_top [expr {[$core yMin] + ([$core dy] + [$large getWidth]) / 2 + 24 * $dbu}]
 set large_top [on_gcell_grid $large_top $gcell $edge]
 set large_y [expr {$large_top - [$large getWidth]}]
-# The calibration grid stands eight routing cells (55.2 um) below the queue
-# macros' lower edge. With the registered queue transport the band under the
+# The calibration grid stands eight routing cells below its place on the
+# routing grid, 50.84 um below the queue macros' lower edge. With the registered queue transport the band under the
 # grid overflowed in 2 routing cells at 40.5% density, while the tracker's
 # band over it overflowed in 785 at 43%, and in about 300 once four cells
 # lower, so the grid gives the tracker that height. The ends of the band
