@@ -108,7 +108,7 @@ the capture flop move never matched a face: the dout pins lie inside the macro
 outline, so every queue's 32 flops went to one point above its macro's north
 corner and were legalized 157 to 572 um from their pins. Every probe above and
 the build below were placed so. The move now picks the nearest face (commit
-CAPFIX), which has not been built.
+8b2f666), which has not been built.
 
 The kept floorplan's first global route leaves 526 overflow, 7 in the tracker's
 band, 334 at the calibration grid's south-west corner, where the merge, lane 0
