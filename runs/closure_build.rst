@@ -139,4 +139,87 @@ to met4), 80 nets still over the antenna rule::
    [INFO DRT-0199]   Number of violations = 2308.
    [INFO ANT-0002] Found 80 net violations.
 
-SIGNOFF
+Sign-off report
+---------------
+
+``SIGNOFF FAIL``. Passed: design, size, structure, equiv, bench, coverage,
+placement, crossings, grid, gatesim, rtl, parasitics, corners, macros, power,
+ir, constrained, exceptions, sdc, mutants, goals. Failed: clocks, only because
+its pending row now has nothing to match (clock slew passes), and record,
+because runs/signoff.csv holds the integration build's figures. Open: routing,
+antenna, drc, lvs, slack, electrical. Not applicable: lock (the build ran in a
+checkout without the locked limits beside it), frozen, rebuilt, levels, faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - integration build (7e6a2d1)
+     - closure build (fc02a76)
+   * - synthesised cells; logic cells in the final database
+     - 52,497; 64,691
+     - 52,153; 63,939
+   * - setup at ss, functional mode
+     - -0.936 ns, 40 endpoints, 5.52 ns in all
+     - -2.380 ns, 407 of 26,734 endpoints, 219.1 ns in all
+   * - hold, every mode and corner
+     - -0.053 ns at ff, -0.095 ns at tt
+     - +0.008 ns
+   * - tracker loop slack at ss
+     - 0.637 ns
+     - 1.109 ns
+   * - core_clk insertion and skew at ss; at ff
+     - 5.677, 0.912 ns; 2.068, 0.312 ns
+     - 5.346, 0.647 ns; 1.939, 0.216 ns
+   * - clock slew at tt over 150 ps
+     - 4 pins
+     - none
+   * - router's rule violations and shorts in sign-off's check
+     - 11,003
+     - 1,493 and 244 shorts
+   * - kit's DRC deck
+     - 2,335
+     - 946 (756 m4.1, 89 m1.2, 50 m4.2, 40 m2.2, 11 of three other rules)
+   * - LVS
+     - 504 shorts
+     - 73 shorts (one of them vccd1 to vssd1 at 19.55, 580.72 um) and 33 wires touching the calibration grid's met1 at its south-west corner
+   * - antenna nets
+     - 63
+     - 80
+   * - slew over the limit at ss; dout1 pins over their load
+     - 145 pins; 8 pins, 72.6 fF
+     - 137 pins, worst 8.3 ns; 4 pins, 84.9 fF
+   * - static IR drop, project's check at ss (vccd1)
+     - 1.86%
+     - 2.27%
+   * - power on the workload
+     - 158.2 mW
+     - 158.4 mW
+
+The reset and lane gate paths, the event registers, the NF capture flop and
+the tap split of the integration build no longer appear. Hold passes in both
+modes at every corner, the tracker loop keeps its 1 ns reserve, and the
+clock's insertion at ss and its slew pass. Setup is worse. Its failing
+endpoints start at few nets: 370 at u_head_es/head_word[54] and 23 at
+u_link/settings[59], whose paths run through buffers with inputs of several
+nanoseconds' slew (u_front/u_classifier/_2988_ takes 4.15 ns). The worst slew,
+8.3 ns at u_queue_ns/transport_data[0][35] with antenna diode ANTENNA_1120 on
+the same net, points at nets that the antenna round gave diodes and that the
+four routing iterations after it left detoured. The flow has no repair after
+detailed routing, so nothing mended them. The routing, DRC and LVS faults lie
+mostly at the calibration grid's south-west corner (the merge's corner), in
+the tracker's band near x 2,560 um and in the APB corner.
+
+The project's own checks passed scan shift (9 chains, 10,147 flops) and the
+four-state simulation, and each ``-bad`` case failed as it must. ``make
+check-targets`` passed 22 of 24 targets::
+
+   PASS tracker_loop_slack_ss_ns 1.109 >=1.0
+   PASS core_clk_insertion_ss_ns 5.346 <=5.5
+   FAIL core_clk_skew_ss_ns 0.647 <=0.5
+   FAIL core_clk_skew_ff_ns 0.216 <=0.2
+   PASS ir_drop_vccd1_ss_pct 2.269 <=3.0
+
+Not run: a routing stage with no overflow and no cap, a repair stage after
+detailed routing, the signoff record run (runs/signoff.csv still holds the
+integration build's figures), and any build of the capture flop fix.
