@@ -1,15 +1,26 @@
-.PHONY: cts groute route final gds routed-picture congestion congestion-probe signoff
+.PHONY: cts groute route fix final gds routed-picture congestion congestion-probe signoff
 
 # clock tree, routing and the final database, each from the stage before
 $(eval $(call stage,4_1_cts,cts,$(FLOW_BUILD)/3_4_place))
 $(eval $(call stage,5_1_groute,groute,$(FLOW_BUILD)/4_1_cts))
 $(eval $(call stage,5_2_route,droute,$(FLOW_BUILD)/5_1_groute))
-$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_2_route))
+$(eval $(call stage,5_3_fix,fix,$(FLOW_BUILD)/5_2_route))
+$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_3_fix))
+
+# The repair stage times the routed database on parasitics extracted in a
+# session of their own, because extraction rewrites the wires that it reads
+# and drops the router's patches.
+ROUTE_SPEFS := $(foreach corner,slow typical fast,$(FLOW_BUILD)/5_2_route_$(corner).spef)
+$(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/open.tcl $(VIEW_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	openroad -threads $(THREADS) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/logs/5_2_extract.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/5_2_extract.log; exit 1; }
+$(FLOW_BUILD)/5_3_fix.odb: $(ROUTE_SPEFS)
 
 # detailed routing is most of the build's time and scales with threads, so
 # it runs at 14 of the machine's 15 cores whatever THREADS is, and repeats
-# exactly at that count
+# exactly at that count, in the repair stage's routing too
 STAGE_THREADS_5_2_route := 14
+STAGE_THREADS_5_3_fix := 14
 
 # the final database timed one mode at a time, as sign-off times it
 TIMING_MODES := func shift
@@ -21,6 +32,7 @@ $(FLOW_BUILD)/logs/6_timing_%.log: $(FLOW_BUILD)/6_final.odb flow/timing.tcl $(S
 cts: $(FLOW_BUILD)/4_1_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+fix: $(FLOW_BUILD)/5_3_fix.odb
 final: $(FLOW_BUILD)/6_final.odb $(TIMING_LOGS)
 
 # overflow of the routing stage's global route by place and unit, and the same

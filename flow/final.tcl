@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_fix.odb
 source flow/repair.tcl
 
 # filler cells close the wells between the placed cells, and metal fill goes

@@ -1,0 +1,200 @@
+source flow/open.tcl
+read_db $build/5_2_route.odb
+source flow/repair.tcl
+
+# worst slack by corner and the electrical misses, before and after the repair
+proc report_closure {label} {
+  foreach corner {slow typical fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s setup %.3f hold %.3f" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  puts "$label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+}
+
+# The routed database's guides miss pins on 57 nets, on which repair stopped
+# (RSZ-0074, GRT-0703), so the design is routed globally again, with the
+# routing stage's layer adjustments, before the incremental route starts.
+remove_fillers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+file mkdir $build/reports
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_fix_start.rpt
+global_route -start_incremental
+
+# Repair estimates the nets that it changes from their placement, and every
+# other net keeps its extracted parasitics. The SPEFs are read after the
+# estimate, which they replace, and again after the constraints, as in the
+# timing script, so that the port budgets count from the routed mean arrival.
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build/5_2_route_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/shrew_sbc_flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build/5_2_route_$corner.spef
+}
+report_closure before
+report_check_types -max_slew -max_capacitance -violators -max_count 5
+
+# cells and pins as routed
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+
+# The hold margin covers only the nets that the repair adds or changes, since
+# every other net keeps its extracted parasitics (doc/plan.rst, Derivation of
+# sizes and margins).
+set hold_margin 0.02
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -match_cell_footprint
+
+# Endpoints that hold repair leaves (RSZ-0064) get a delay cell on their own
+# load pin, up to three deep, where setup has room for it.
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    lappend pins [get_full_name [[$path_end vertex] pin]]
+  }
+  set pins [lsort -unique $pins]
+  if {$pins eq ""} break
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slack_max] < 1.0} {
+      puts "hold left at $name"
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name hold_delay_$delays -net_name hold_delay_net_$delays
+    incr delays
+  }
+}
+puts "$delays delay cells on endpoints that hold repair left"
+report_closure repaired
+
+# what the repair changed
+set added 0
+set resized 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    dict set changed $name 1
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set changed $name 1
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+puts "repair added $added cells, resized $resized and removed $removed"
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+move_off_macros
+pad_tie_cells
+detailed_placement -max_displacement {600 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  set moved [expr {![dict exists $routed_pins [$net getName]] || [dict get $routed_pins [$net getName]] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set moved 1
+    }
+  }
+  if {$moved} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "$unrouted nets to route again"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_fix.rpt
+
+# detailed routing and antenna rounds with the routing stage's settings
+set congestion $build/reports/congestion.rpt
+set overflowed [expr {[file exists $congestion] && [file size $congestion] > 0}]
+set iterations [expr {$overflowed ? 8 : 64}]
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
+set antenna_iterations [expr {$overflowed ? 2 : 64}]
+if {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)]} {
+  set antenna_iterations $::env(ANTENNA_ROUTE_ITERATIONS)
+}
+set antenna_rounds [expr {$overflowed ? 1 : 4}]
+set antenna_args [expr {$overflowed ? {-iterations 1 -ratio_margin 10} : {-iterations 5 -ratio_margin 30}}]
+
+set route_args [list -output_drc $build/reports/5_3_fix_drc.rpt -output_maze $build/reports/fix_maze.log \
+  -or_seed 7 -verbose 1]
+detailed_route {*}$route_args -droute_end_iter $iterations
+
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 {*}$antenna_args} message]
+  if {$stopped} {
+    puts "antenna repair stopped: $message"
+  }
+  detailed_route {*}$route_args -droute_end_iter $antenna_iterations
+  if {$stopped} {
+    break
+  }
+}
+check_antennas -report_file $build/reports/5_3_fix_antennas.log
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_supplies
+write_db $build/5_3_fix.odb
+
+# The repaired database is timed on its own extraction, with the kit's cut
+# resistances set after it is written, as in the final stage.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach {corner deck} {slow max typical nom fast min} {
+  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$deck.calibre
+  write_spef $build/5_3_fix_$corner.spef
+}
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build/5_3_fix_$corner.spef
+}
+report_closure after
+report_check_types -max_slew -max_capacitance -violators -max_count 5
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3
