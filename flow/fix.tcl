@@ -12,17 +12,14 @@ proc report_closure {label} {
   puts "$label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 }
 
-# The routed database's guides miss pins on 57 nets, on which repair stopped
-# (RSZ-0074, GRT-0703), so the design is routed globally again, with the
-# routing stage's layer adjustments, before the incremental route starts.
+# Setup repair stopped in the incremental global route of the routed database
+# (GRT-0703), so repair runs without it and the nets that lose their wires
+# are routed globally afterwards, with the routing stage's layer adjustments.
 remove_fillers
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-file mkdir $build/reports
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_fix_start.rpt
-global_route -start_incremental
 
 # Repair estimates the nets that it changes from their placement, and every
 # other net keeps its extracted parasitics. The SPEFs are read after the
@@ -105,7 +102,9 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
 puts "repair added $added cells, resized $resized and removed $removed"
 
-# only new and resized cells move
+# Only new and resized cells move. The tie cells keep their places, and their
+# padding is not set, since the routed placement already breaks it beside two
+# of them (DPL-0011), which would fail the legalizer's check.
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -114,7 +113,6 @@ foreach inst [$block getInsts] {
   }
 }
 move_off_macros
-pad_tie_cells
 detailed_placement -max_displacement {600 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -139,7 +137,8 @@ foreach net [$block getNets] {
 }
 puts "$unrouted nets to route again"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_fix.rpt
+file mkdir $build/reports
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_fix.rpt -verbose
 
 # detailed routing and antenna rounds with the routing stage's settings
 set congestion $build/reports/congestion.rpt
@@ -155,16 +154,43 @@ if {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)]} {
 set antenna_rounds [expr {$overflowed ? 1 : 4}]
 set antenna_args [expr {$overflowed ? {-iterations 1 -ratio_margin 10} : {-iterations 5 -ratio_margin 30}}]
 
+# An ECO route can stop on a pin of an untouched net that finds no access
+# point (DRT-1231). That net loses its wire too, is routed globally, and the
+# route starts again.
+proc route_eco {args} {
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    if {![catch {tee -variable text [list detailed_route {*}$args]} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "[$net getName] routed again for $pin"
+    }
+    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::build/reports/congestion_fix.rpt
+  }
+  error "detailed routing stopped on pin access $attempt times"
+}
+
 set route_args [list -output_drc $build/reports/5_3_fix_drc.rpt -output_maze $build/reports/fix_maze.log \
   -or_seed 7 -verbose 1]
-detailed_route {*}$route_args -droute_end_iter $iterations
+route_eco {*}$route_args -droute_end_iter $iterations
 
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 {*}$antenna_args} message]
+  # a repair that stops leaves its diodes without a global route
   if {$stopped} {
     puts "antenna repair stopped: $message"
+    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_fix.rpt
   }
-  detailed_route {*}$route_args -droute_end_iter $antenna_iterations
+  route_eco {*}$route_args -droute_end_iter $antenna_iterations
   if {$stopped} {
     break
   }
