@@ -103,8 +103,8 @@ set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)
 puts "repair added $added cells, resized $resized and removed $removed"
 
 # Only new and resized cells move. The tie cells keep their places, and their
-# padding is not set, since the routed placement already breaks it beside two
-# of them (DPL-0011), which would fail the legalizer's check.
+# padding is not set, because the routed placement already breaks it at
+# u_front/u_classifier/_4988_ (DPL-0011) and the legalizer's check then fails.
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
