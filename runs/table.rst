@@ -307,6 +307,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 452 after ten iterations of the stage
      - not run
      - not measured
+   * - repair stage on the integration build's routed database, one routing iteration a pass, commit bbaaa19 (runs/post_route_repair.rst)
+     - 50,831 cells, 32 entries; 80 cells added, 392 resized
+     - repair stage and final stage; sign-off timing group only
+     - -0.883 extracted, in sign-off (-0.160 after repair on placement estimates)
+     - -38.59 extracted (141 endpoints)
+     - +0.027 extracted at ff, +0.088 at tt
+     - not run
+     - 34,697 router violations after the capped routing
+     - not measured
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
