@@ -208,8 +208,16 @@ set top [expr {$lowest - 10 * $dbu}]
 set width [expr {round([cell_area $apb] / 0.40 / (double($top - [$core yMin]) / $dbu) * $dbu)}]
 make_region apb INCLUSIVE [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] $top $apb
 
+# The placer spreads cells where the global router overflows, with the
+# routing stage's layer adjustments. On wire length alone it packed the band
+# under the calibration grid, where the merge, lane 0, the output rings and the
+# lane records to lane 1 meet, and global routing overflowed there.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.45 -pad_left 1 -pad_right 1
+global_placement -density 0.45 -pad_left 1 -pad_right 1 -routability_driven -routability_use_grt
 
 # queue capture flops at their macro pins
 # The placer drew each queue's read capture flop towards the transport
