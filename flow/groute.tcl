@@ -69,14 +69,15 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Antennas are repaired on the global route, as the sign-off notes on
-# sky130hd advise (five iterations at a margin of 30%), so that detailed
-# routing connects the diodes in its first pass instead of a round of its own
-# per repair. Over overflow the repair's own incremental global route stopped
-# (GRT-0232): the stage then goes on without it, and the routing stage's
-# rounds after detailed routing repair what is left.
+# Antennas are repaired on the global route (five iterations at 30%), so that
+# detailed routing connects the diodes in its first pass instead of a round of
+# its own per repair. Over overflow the repair's incremental route stopped
+# (GRT-0232) with its diodes placed and no global route left, so the design is
+# then routed globally again. The routing stage's rounds after detailed
+# routing repair what is left.
 if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
   puts "antenna repair on the global route stopped: $message"
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_antenna.rpt
 }
 check_placement -verbose
 check_antennas -report_file $build/reports/groute_antennas.log
