@@ -53,8 +53,8 @@
   "bench": {
     "top": "shrew_sbc_tb",
     "files": [
-      "model/sbc_model.sv",
-      "tb/shrew_sbc_tb.sv"
+      "build/eco/model/sbc_model.sv",
+      "build/eco/tb/shrew_sbc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -66,18 +66,18 @@
       "+test=random +seed=11 +stall=lane0",
       "+test=random +seed=12 +stall=lane1",
       "+test=random +seed=13 +stall=both +calibrate",
-      "+test=corners",
-      "+test=empty",
+      "+test=corners,empty",
       "+test=tracker",
       "+test=errors",
       "+test=fields",
       "+test=barrier +seed=14",
       "+test=resets +seed=15",
-      "+test=queues"
+      "+test=queues",
+      "+test=slivers +seed=16"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/sbc_model.sv",
+  "model": "build/eco/model/sbc_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

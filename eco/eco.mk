@@ -22,6 +22,36 @@ eco-lint: $(ECO_RTL)/patched
 	  $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	  $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
+# the revision's model and testbench, patched into copies beside its RTL
+ECO_CONFIG := signoff/shrew_sbc_sliver.toml
+ECO_MODEL := $(ECO_BUILD)/model
+ECO_BENCH := $(ECO_BUILD)/tb
+ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(THREADS) -D eco=$(ECO_FLOW) -D base=$(BASE_FLOW)
+
+.PHONY: eco-model eco-bench eco-function
+
+eco-model: $(ECO_MODEL)/patched
+
+$(ECO_MODEL)/patched: eco/model.patch $(wildcard model/*.sv)
+	rm -rf $(ECO_MODEL)
+	mkdir -p $(ECO_BUILD)
+	cp -r model $(ECO_MODEL)
+	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/model.patch || { rm -rf $(ECO_MODEL); exit 1; }
+	touch $@
+
+$(ECO_BENCH)/patched: eco/bench.patch $(wildcard tb/*.sv)
+	rm -rf $(ECO_BENCH)
+	mkdir -p $(ECO_BUILD)
+	cp -r tb $(ECO_BENCH)
+	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/bench.patch || { rm -rf $(ECO_BENCH); exit 1; }
+	touch $@
+
+eco-bench: $(ECO_RTL)/patched $(ECO_MODEL)/patched $(ECO_BENCH)/patched
+	$(ECO_SIGNOFF) --only design,bench --out $(BUILD)/signoff/sliver-bench
+
+eco-function: $(ECO_RTL)/patched $(ECO_MODEL)/patched $(ECO_BENCH)/patched
+	$(ECO_SIGNOFF) --only design,bench,coverage,mutants --out $(BUILD)/signoff/sliver-function
+
 # the ECO on the routed base database: the delta logic is synthesized alone and
 # joined to the base netlist in OpenROAD
 BASE_FLOW ?= $(FLOW_BUILD)
