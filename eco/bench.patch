@@ -332,15 +332,16 @@
          far = north_west;
        end
  
-@@ -639,6 +862,7 @@
+@@ -639,6 +862,8 @@
    bit check_on;
    bit probe_on;
    bit probe_seen;
 +  int probe_near_count;
++  int probe_whole_count;
    logic [63:0] probe_data;
  
    // released pieces by queue and lane, and the bits that their queue words have shown
-@@ -680,13 +904,8 @@
+@@ -680,13 +905,8 @@
      released_target = item.target;
    endfunction
  
@@ -355,7 +356,7 @@
      index = -1;
      case (queue)
        QUEUE_ES: foreach (pending_es[i]) if (index < 0 && pending_es[i].kind == kind && data_matches(pending_es[i], data)) index = i;
-@@ -694,6 +913,30 @@
+@@ -694,6 +914,30 @@
        QUEUE_EF: foreach (pending_ef[i]) if (index < 0 && pending_ef[i].kind == kind && data_matches(pending_ef[i], data)) index = i;
        default: foreach (pending_nf[i]) if (index < 0 && pending_nf[i].kind == kind && data_matches(pending_nf[i], data)) index = i;
      endcase
@@ -386,7 +387,7 @@
      if (index < 0) begin
        fail($sformatf("lane %0d released piece data %h tag %h matches no parked piece of queue %0d", lane, data, tag, queue));
        return;
-@@ -705,7 +948,10 @@
+@@ -705,7 +949,10 @@
        default: begin item = pending_nf[index]; pending_nf.delete(index); end
      endcase
      note_released(lane, item);
@@ -398,15 +399,17 @@
  
      if (tag[15] != item.overlap || tag[14] != item.phase)
        fail($sformatf("lane %0d released piece tag %h: expected overlap %0d phase %0d", lane, tag, item.overlap, item.phase));
-@@ -737,6 +983,7 @@
+@@ -737,13 +984,21 @@
        if (probe_on && kind == KIND_NEAR) begin
          probe_data = data;
          probe_seen = 1'b1;
 +        probe_near_count++;
        end
++      if (probe_on && kind == KIND_WHOLE)
++        probe_whole_count++;
        return;
      end
-@@ -744,6 +991,11 @@
+     if (kind == KIND_FAR || kind == KIND_SE || kind == KIND_NW || kind == KIND_NE) begin
        released_record(0, data, tag);
        return;
      end
@@ -418,16 +421,22 @@
      if (live_fifo.size() == 0) begin
        fail($sformatf("lane 0 record %h tag %h with no live record outstanding", data, tag));
        return;
-@@ -780,7 +1032,7 @@
+@@ -778,9 +1033,12 @@
+   function automatic void lane1_record(logic [63:0] data, logic [15:0] tag);
+     int kind;
      kind = int'(tag[13:11]);
-     if (!check_on)
+-    if (!check_on)
++    if (!check_on) begin
++      if (probe_on && kind == KIND_WHOLE)
++        probe_whole_count++;
        return;
 -    if (kind == KIND_FAR || kind == KIND_SE || kind == KIND_NW || kind == KIND_NE)
++    end
 +    if (kind == KIND_FAR || kind == KIND_SE || kind == KIND_NW || kind == KIND_NE || kind == KIND_NEAR || kind == KIND_WHOLE)
        released_record(1, data, tag);
      else
        fail($sformatf("lane 1 carries record %h with tag %h, which is not a released piece", data, tag));
-@@ -973,7 +1225,21 @@
+@@ -973,7 +1231,21 @@
      count_second_corner = 0;
    endfunction
  
@@ -449,7 +458,7 @@
      live_fifo.delete();
      pending_es.delete();
      pending_ns.delete();
-@@ -982,6 +1248,7 @@
+@@ -982,6 +1254,7 @@
      ne_hold = null;
      line_end.delete();
      line_phase.delete();
@@ -457,7 +466,7 @@
      field_column = 0;
      field_row = 0;
      subfield_column = 0;
-@@ -1040,8 +1307,31 @@
+@@ -1040,8 +1313,31 @@
          workload_count++;
      end
  
@@ -491,7 +500,7 @@
    endfunction
  
    // a core reset pulse in test mode can fall between two samples
-@@ -1084,6 +1374,8 @@
+@@ -1084,6 +1380,8 @@
        if (check_on && dut_lane1_valid === 1'b1 && !waited_valid[1] && waited_marker)
          piece_waits[lane_markers % 16]++;
  
@@ -500,7 +509,7 @@
        if (shot_fire)
          accept_input(next_edge);
        marker_before_edge = last_marker_position;
-@@ -1242,6 +1534,8 @@
+@@ -1242,6 +1540,8 @@
      end
      if (!grid_loaded[255])
        load_grid_range(255, 255);
@@ -509,7 +518,7 @@
    endtask
  
    function automatic void take_settings(logic [31:0] grid, logic [31:0] seam, logic [31:0] drift);
-@@ -1253,6 +1547,7 @@
+@@ -1253,6 +1553,7 @@
      cfg_last_row = int'(grid[29:24]);
      cfg_overlap = int'(seam[3:0]);
      cfg_dose_adjust = int'($signed(seam[7:4]));
@@ -517,7 +526,7 @@
      cfg_drift_x = drift[15:0];
      cfg_drift_y = drift[31:16];
    endfunction
-@@ -1416,7 +1711,7 @@
+@@ -1416,7 +1717,7 @@
      apb_write(ADDR_ID, 32'h0);
      expect_register(ADDR_ID, IDENTIFIER, "ID after a write");
      apb_write(ADDR_SEAM, 32'hFFFF_FFFF);
@@ -526,7 +535,7 @@
      apb_write(ADDR_GRID, 32'hFFFF_FFFF);
      expect_register(ADDR_GRID, 32'h3F3F_0FFF, "GRID with unused bits written");
      // back to back, each setup cycle right after the last access cycle
-@@ -1663,6 +1958,7 @@
+@@ -1663,6 +1964,7 @@
      grid = {2'b00, 6'(random_range(0, 1, 4)), 2'b00, 6'(random_range(0, 2, 5)), 4'd0, 12'(128 + 32 * random_range(0, 0, 8))};
      seam = {24'd0, 4'(random_range(0, -8, 7)), 4'(random_range(0, 0, 15))};
      drift = {16'(random_range(0, -300, 300)), 16'(random_range(0, -300, 300))};
@@ -534,7 +543,7 @@
      apply_settings(grid, seam, drift);
    endtask
  
-@@ -1823,8 +2119,8 @@
+@@ -1823,8 +2125,8 @@
      stream_field_columns = 2;
      stream_field_rows = 2;
      random_settings();
@@ -545,7 +554,7 @@
      lane_percent[0] = 55;
      lane_percent[1] = 55;
      if (stall == "lane0")
-@@ -2500,6 +2796,483 @@
+@@ -2500,6 +2802,487 @@
        fail("queues: after the core resets EF and NF no longer feed a lane at one piece per cycle");
    endtask
  
@@ -754,12 +763,13 @@
 +    end
 +  endtask
 +
-+  // a near sliver of 2 and one of 9 on fresh lines: two near halves leave lane 0 below threshold 3,
-+  // one from 3 to 9 and none from 10
-+  task automatic probe_threshold(output int near_halves);
++  // Near slivers of 2 and 9 on fresh lines. Each shot leaves either as a live near half or, folded,
++  // as a released whole record, so none folds below threshold 3, one from 3 to 9 and both from 10.
++  task automatic probe_threshold(output int folded);
 +    check_on = 1'b0;
 +    probe_on = 1'b1;
 +    probe_near_count = 0;
++    probe_whole_count = 0;
 +    push_record(marker_record(0, 0, 1'b1, 0, 0, 1'b0), 0);
 +    push_record(shot_record(cfg_pitch - 2, 21, 32, 7, 0, 9), 0);
 +    push_record(shot_record(cfg_pitch - 9, 60, 39, 7, 0, 9), 0);
@@ -767,7 +777,10 @@
 +    wait_idle();
 +    check_on = 1'b1;
 +    probe_on = 1'b0;
-+    near_halves = probe_near_count;
++    folded = probe_whole_count;
++    if (probe_near_count + probe_whole_count != 2)
++      fail($sformatf("slivers: the threshold probe left %0d near halves and %0d whole records for its two shots", probe_near_count,
++                     probe_whole_count));
 +  endtask
 +
 +  // east and north straddlers whose near sliver of 2 to 11 folds at 12 and is cut at 2
@@ -791,7 +804,7 @@
 +  endtask
 +
 +  task automatic test_slivers();
-+    int near_halves;
++    int folded;
 +    int changes;
 +    int old_shots;
 +    int new_shots;
@@ -934,9 +947,9 @@
 +      fail($sformatf("slivers: SEAM reads %h after a write of threshold 15", seam_now));
 +    apb_write(ADDR_SEAM, seam_setting(5, 1, 4));
 +    wait_link_idle();
-+    probe_threshold(near_halves);
-+    if (near_halves != 1)
-+      fail($sformatf("slivers: %0d near halves at threshold 4 after the read-back probe, 1 expected", near_halves));
++    probe_threshold(folded);
++    if (folded != 1)
++      fail($sformatf("slivers: %0d probe shots folded at threshold 4 after the read-back probe, 1 expected", folded));
 +
 +    // an apb reset one to three cycles after a threshold write keeps the old or the new threshold in the core
 +    for (int offset = 0; offset < 3; offset++) begin
@@ -949,10 +962,10 @@
 +      rst_apb_n = 1'b1;
 +      apb_cycles(4);
 +      expect_register(ADDR_SEAM, 32'd0, "SEAM after the apb reset");
-+      probe_threshold(near_halves);
-+      $display("slivers: apb reset %0d cycles after a threshold write: %0d near halves (1 for the old threshold, 0 for the new)",
-+               offset + 1, near_halves);
-+      if (near_halves > 1)
++      probe_threshold(folded);
++      $display("slivers: apb reset %0d cycles after a threshold write: %0d probe shots folded (1 for the old threshold, 2 for the new)",
++               offset + 1, folded);
++      if (folded == 0)
 +        fail("slivers: the core lost its threshold in an apb reset");
 +      apply_settings(grid_setting(192, 2, 2), seam_setting(5, 1, 4), 32'h0000_0000);
 +    end
@@ -967,9 +980,9 @@
 +    rst_apb_n = 1'b1;
 +    apb_cycles(4);
 +    expect_register(ADDR_SEAM, 32'd0, "SEAM after an apb reset that followed a committed threshold");
-+    probe_threshold(near_halves);
-+    if (near_halves != 0)
-+      fail($sformatf("slivers: %0d near halves after an apb reset alone, 0 expected at the kept threshold 12", near_halves));
++    probe_threshold(folded);
++    if (folded != 2)
++      fail($sformatf("slivers: %0d probe shots folded after an apb reset alone, 2 expected at the kept threshold 12", folded));
 +
 +    // a core reset alone in mid-traffic after a committed threshold write: the core takes 12 again
 +    apply_settings(grid_setting(192, 2, 2), seam_setting(5, 1, 12), 32'h0000_0000);
@@ -983,9 +996,9 @@
 +    core_cycles(2);
 +    rst_core_n = 1'b1;
 +    wait_shot_ready();
-+    probe_threshold(near_halves);
-+    if (near_halves != 0)
-+      fail($sformatf("slivers: %0d near halves after a core reset alone, 0 expected at the refetched threshold 12", near_halves));
++    probe_threshold(folded);
++    if (folded != 2)
++      fail($sformatf("slivers: %0d probe shots folded after a core reset alone, 2 expected at the refetched threshold 12", folded));
 +    check_status();
 +
 +    // a threshold written while the core is in reset reaches it with the settings
@@ -1000,9 +1013,9 @@
 +    core_cycles(2);
 +    rst_core_n = 1'b1;
 +    wait_shot_ready();
-+    probe_threshold(near_halves);
-+    if (near_halves != 0)
-+      fail($sformatf("slivers: %0d near halves at threshold 12 written during a core reset, 0 expected", near_halves));
++    probe_threshold(folded);
++    if (folded != 2)
++      fail($sformatf("slivers: %0d probe shots folded at threshold 12 written during a core reset, 2 expected", folded));
 +    check_status();
 +
 +    required = '{"tie below the threshold", "both widths below the threshold", "width equal to the threshold", "near width 0",
@@ -1029,16 +1042,17 @@
    // run selection
  
    string test_name;
-@@ -2543,6 +3316,8 @@
+@@ -2543,6 +3326,9 @@
      check_on = 1'b1;
      probe_on = 1'b0;
      probe_seen = 1'b0;
 +    probe_near_count = 0;
++    probe_whole_count = 0;
 +    threshold_log_on = 1'b0;
      probe_data = 64'd0;
      window_active = 1'b0;
      workload_on = 1'b0;
-@@ -2601,7 +3376,31 @@
+@@ -2601,7 +3387,31 @@
      join_none
  
      $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
@@ -1071,7 +1085,7 @@
        "workload": test_workload();
        "random": test_random(stall, $test$plusargs("calibrate"));
        "barrier": test_barrier();
-@@ -2622,13 +3421,9 @@
+@@ -2622,13 +3432,9 @@
        "fields": test_fields();
        "resets": test_resets();
        "queues": test_queues();
