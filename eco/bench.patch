@@ -332,16 +332,17 @@
          far = north_west;
        end
  
-@@ -639,6 +862,8 @@
+@@ -639,6 +862,9 @@
    bit check_on;
    bit probe_on;
    bit probe_seen;
 +  int probe_near_count;
 +  int probe_whole_count;
++  int probe_marker_count;
    logic [63:0] probe_data;
  
    // released pieces by queue and lane, and the bits that their queue words have shown
-@@ -680,13 +905,8 @@
+@@ -680,13 +906,8 @@
      released_target = item.target;
    endfunction
  
@@ -356,7 +357,7 @@
      index = -1;
      case (queue)
        QUEUE_ES: foreach (pending_es[i]) if (index < 0 && pending_es[i].kind == kind && data_matches(pending_es[i], data)) index = i;
-@@ -694,6 +914,30 @@
+@@ -694,6 +915,30 @@
        QUEUE_EF: foreach (pending_ef[i]) if (index < 0 && pending_ef[i].kind == kind && data_matches(pending_ef[i], data)) index = i;
        default: foreach (pending_nf[i]) if (index < 0 && pending_nf[i].kind == kind && data_matches(pending_nf[i], data)) index = i;
      endcase
@@ -387,7 +388,7 @@
      if (index < 0) begin
        fail($sformatf("lane %0d released piece data %h tag %h matches no parked piece of queue %0d", lane, data, tag, queue));
        return;
-@@ -705,7 +949,10 @@
+@@ -705,7 +950,10 @@
        default: begin item = pending_nf[index]; pending_nf.delete(index); end
      endcase
      note_released(lane, item);
@@ -399,13 +400,16 @@
  
      if (tag[15] != item.overlap || tag[14] != item.phase)
        fail($sformatf("lane %0d released piece tag %h: expected overlap %0d phase %0d", lane, tag, item.overlap, item.phase));
-@@ -737,13 +984,21 @@
+@@ -737,13 +985,24 @@
        if (probe_on && kind == KIND_NEAR) begin
          probe_data = data;
          probe_seen = 1'b1;
 +        probe_near_count++;
        end
-+      if (probe_on && kind == KIND_WHOLE)
++      // a folded probe shot is released after the second marker, an interior one leaves before it
++      if (probe_on && kind == KIND_MARKER)
++        probe_marker_count++;
++      if (probe_on && kind == KIND_WHOLE && probe_marker_count >= 2)
 +        probe_whole_count++;
        return;
      end
@@ -421,7 +425,7 @@
      if (live_fifo.size() == 0) begin
        fail($sformatf("lane 0 record %h tag %h with no live record outstanding", data, tag));
        return;
-@@ -778,9 +1033,12 @@
+@@ -778,9 +1037,12 @@
    function automatic void lane1_record(logic [63:0] data, logic [15:0] tag);
      int kind;
      kind = int'(tag[13:11]);
@@ -436,7 +440,7 @@
        released_record(1, data, tag);
      else
        fail($sformatf("lane 1 carries record %h with tag %h, which is not a released piece", data, tag));
-@@ -973,7 +1231,21 @@
+@@ -973,7 +1235,21 @@
      count_second_corner = 0;
    endfunction
  
@@ -458,7 +462,7 @@
      live_fifo.delete();
      pending_es.delete();
      pending_ns.delete();
-@@ -982,6 +1254,7 @@
+@@ -982,6 +1258,7 @@
      ne_hold = null;
      line_end.delete();
      line_phase.delete();
@@ -466,7 +470,7 @@
      field_column = 0;
      field_row = 0;
      subfield_column = 0;
-@@ -1040,8 +1313,31 @@
+@@ -1040,8 +1317,31 @@
          workload_count++;
      end
  
@@ -500,7 +504,7 @@
    endfunction
  
    // a core reset pulse in test mode can fall between two samples
-@@ -1084,6 +1380,8 @@
+@@ -1084,6 +1384,8 @@
        if (check_on && dut_lane1_valid === 1'b1 && !waited_valid[1] && waited_marker)
          piece_waits[lane_markers % 16]++;
  
@@ -509,7 +513,7 @@
        if (shot_fire)
          accept_input(next_edge);
        marker_before_edge = last_marker_position;
-@@ -1242,6 +1540,8 @@
+@@ -1242,6 +1544,8 @@
      end
      if (!grid_loaded[255])
        load_grid_range(255, 255);
@@ -518,7 +522,7 @@
    endtask
  
    function automatic void take_settings(logic [31:0] grid, logic [31:0] seam, logic [31:0] drift);
-@@ -1253,6 +1553,7 @@
+@@ -1253,6 +1557,7 @@
      cfg_last_row = int'(grid[29:24]);
      cfg_overlap = int'(seam[3:0]);
      cfg_dose_adjust = int'($signed(seam[7:4]));
@@ -526,7 +530,7 @@
      cfg_drift_x = drift[15:0];
      cfg_drift_y = drift[31:16];
    endfunction
-@@ -1416,7 +1717,7 @@
+@@ -1416,7 +1721,7 @@
      apb_write(ADDR_ID, 32'h0);
      expect_register(ADDR_ID, IDENTIFIER, "ID after a write");
      apb_write(ADDR_SEAM, 32'hFFFF_FFFF);
@@ -535,7 +539,7 @@
      apb_write(ADDR_GRID, 32'hFFFF_FFFF);
      expect_register(ADDR_GRID, 32'h3F3F_0FFF, "GRID with unused bits written");
      // back to back, each setup cycle right after the last access cycle
-@@ -1663,6 +1964,7 @@
+@@ -1663,6 +1968,7 @@
      grid = {2'b00, 6'(random_range(0, 1, 4)), 2'b00, 6'(random_range(0, 2, 5)), 4'd0, 12'(128 + 32 * random_range(0, 0, 8))};
      seam = {24'd0, 4'(random_range(0, -8, 7)), 4'(random_range(0, 0, 15))};
      drift = {16'(random_range(0, -300, 300)), 16'(random_range(0, -300, 300))};
@@ -543,7 +547,7 @@
      apply_settings(grid, seam, drift);
    endtask
  
-@@ -1823,8 +2125,8 @@
+@@ -1823,8 +2129,8 @@
      stream_field_columns = 2;
      stream_field_rows = 2;
      random_settings();
@@ -554,7 +558,7 @@
      lane_percent[0] = 55;
      lane_percent[1] = 55;
      if (stall == "lane0")
-@@ -2500,6 +2802,487 @@
+@@ -2500,6 +2806,488 @@
        fail("queues: after the core resets EF and NF no longer feed a lane at one piece per cycle");
    endtask
  
@@ -770,6 +774,7 @@
 +    probe_on = 1'b1;
 +    probe_near_count = 0;
 +    probe_whole_count = 0;
++    probe_marker_count = 0;
 +    push_record(marker_record(0, 0, 1'b1, 0, 0, 1'b0), 0);
 +    push_record(shot_record(cfg_pitch - 2, 21, 32, 7, 0, 9), 0);
 +    push_record(shot_record(cfg_pitch - 9, 60, 39, 7, 0, 9), 0);
@@ -1042,17 +1047,18 @@
    // run selection
  
    string test_name;
-@@ -2543,6 +3326,9 @@
+@@ -2543,6 +3331,10 @@
      check_on = 1'b1;
      probe_on = 1'b0;
      probe_seen = 1'b0;
 +    probe_near_count = 0;
 +    probe_whole_count = 0;
++    probe_marker_count = 0;
 +    threshold_log_on = 1'b0;
      probe_data = 64'd0;
      window_active = 1'b0;
      workload_on = 1'b0;
-@@ -2601,7 +3387,31 @@
+@@ -2601,7 +3393,31 @@
      join_none
  
      $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
@@ -1085,7 +1091,7 @@
        "workload": test_workload();
        "random": test_random(stall, $test$plusargs("calibrate"));
        "barrier": test_barrier();
-@@ -2622,13 +3432,9 @@
+@@ -2622,13 +3438,9 @@
        "fields": test_fields();
        "resets": test_resets();
        "queues": test_queues();
