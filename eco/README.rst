@@ -18,10 +18,53 @@ The base RTL, tests and scripts are not changed, so ``make`` still builds the ba
      - copies ``rtl/`` to ``build/eco/rtl`` and applies ``rtl.patch`` with ``patch --fuzz=0``. A hunk that does not apply exactly fails the target and leaves no copy
    * - ``make eco-lint``
      - Verilator lint of the patched copy with the flags of ``make lint``. ``lint.vlt`` turns off lint for the kit's models and for three warnings of the frozen base RTL (``scan_in`` and ``lane0_flight_epoch`` unused in ``shrew_sbc``, the member name ``queue`` in ``sbc_pkg``)
+   * - ``make eco-model``
+     - copies ``model/`` to ``build/eco/model`` and applies ``model.patch`` in the same way
+   * - ``make eco-bench``
+     - builds the patched RTL and model, copies ``tb/`` to ``build/eco/tb`` and applies ``bench.patch``, then runs ``signoff run signoff/shrew_sbc_sliver.toml --only design,bench --out build/signoff/sliver-bench``
+   * - ``make eco-function``
+     - the same run with coverage and mutants, into ``build/signoff/sliver-function``
 
-``design.json`` in this folder is the design description of the patched copy, for the revision's own sign-off configuration. Its bench entries are the base model and testbench until their patches for the revision are written.
+``design.json`` in this folder is the design description of the patched copy, for the revision's own sign-off configuration (``signoff/shrew_sbc_sliver.toml``). Its bench entries are the patched model and testbench under ``build/eco``.
 
 The patch adds 135 lines and removes 29 in 37 hunks over eight files, and it applies to the base RTL of the split queues (bodies at the macros, head stores at the merge). Most of it is in the classifier (61 added), which tests the four widths and sets the cut and fold flags, and in the splitter (45 added, 20 removed), which carries the fold flags and moves a folded cut to the shot's own edge. The merge and the top module get small, local changes: the merge's release decode (8 added, 3 removed) and the threshold's wiring in ``shrew_sbc`` (3 added). The queues, the head stores, the router and the output buffers are not touched.
+
+Model and testbench
+===================
+
+``model.patch`` and ``bench.patch`` are unified diffs against ``model/sbc_model.sv`` and ``tb/shrew_sbc_tb.sv``. They were written from the specification and the interface description, not from ``rtl.patch``.
+
+The model holds the threshold in the APB register, carries it with the settings transfer and commits it to a shadow register of its own at the same edge as the other settings. The register resets to 0 in both domains. A record is classified with the shadow register's value as it moves from stage 3 to stage 4, and the two seams of a corner are judged in that one step. A folded seam clears its cut flag, so the tracker operates only on the seams that are still cut. The splitter forms the pieces and queue words of the specification's tables, and the release decodes a kind 3 word with bits 47:46 at 00 as a whole record with a zero tag and the two new east-queue words as halves of the north seam.
+
+The testbench applies the fold rule in its own classifier and predicts every piece with its queue, target, coordinates, lane tag kind, phase and overlap. The edge at which a record moves into stage 4 cannot be seen at the ports, so the testbench classifies each record when the reference model moves it, with the threshold that the model's shadow register holds in that cycle. The comparison holds the model's outputs to the design's in every cycle, as in the base testbench. A released whole record carries no queue in its tag, so it is matched against the parked whole pieces of all four queues. A near half or a whole record on lane 0 that does not match the next live record is taken as a released piece.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the base testbench
+   * - ``+test=random``, seeds 11, 12 and 13
+     - a threshold is drawn with the other settings (12, 8 and 9), so random streams with back-pressure and calibration writes fold slivers on every kind of seam
+   * - ``+test=corners,empty``
+     - the two base runs one after the other, each from its own reset, because a bench has at most twelve runs
+   * - ``+test=errors``
+     - the SEAM read-back after a write of 0xFFFF_FFFF expects 0x0000_0FFF
+   * - ``+test=slivers +seed=16``
+     - new, see below
+   * - the other base runs
+     - unchanged, with the threshold at 0
+
+The slivers run contains the following stretches, in this order:
+
+#. The specification's worked shots, each in a field of its own with P = 1000 and V = 4, at T = 8, then T = 4 and T = 1.
+#. The three-shot example on the vertical line (A cut, B folded, C continues A with phase 1), continued at one shot per cycle by a far sliver (live whole record), a cut that continues C with phase 0, two near slivers of 2 and 7 and a cut with phase 1. The same sequence follows on the north line.
+#. Every pair of seam outcomes (cut, folded near, folded far, line not crossed) in the nine subfields of four fields of 3 by 3 subfields (P = 192), at threshold and overlap 15 and 3, 9 and 0, 7 and 7, 2 and 7, 1 and 5, 0 and 4. Widths include ties, both widths below the threshold, a width equal to it and a near width of 0. Half of the cut seams are fed by an earlier straddler that ends where the shot starts, so that south and west slivers also get phase 1. In every fifth subfield two records need the hold register, so a second record of every kind is dropped and counted.
+#. Hold-register pieces at the field edges that the sweeps leave to chance (a whole shot held for EF, a south sliver's north-east piece for NF).
+#. The threshold changed from 3 to 12 in mid-subfield with the input paused, where the 16 shots before the write must take 3 and every later one 12. Then a change from 12 to 2 while shots flow at one per cycle, where the threshold must change exactly once, no shot that reached stage 4 before the write may take 2, and no shot accepted after the commit may take 12.
+#. The SEAM read-back probe with the input idle, followed by the intended value (review row F5).
+#. The APB reset one, two and three cycles after a threshold write, where the core must keep one of the two values. The APB reset alone after a committed threshold write, where SEAM reads 0 and the core keeps 12. A core reset alone in mid-traffic after a committed write, after which the core must fold with 12 again. A threshold written while the core is in reset.
+
+A probe of two east straddlers with near slivers of 2 and 9 tells the core's threshold in the last two stretches. Each probe shot leaves either as a live near half or, folded, as a whole record released after the probe's second marker, and the probe fails unless both are accounted for. The run counts 31 conditions (the width cases, phase 1 on south and west slivers, a phase carried across a fold on each kind of line, every folded piece through every queue that the specification gives it, and a second record for the hold register of every kind) and fails when one of them is not reached.
 
 Frozen
 ======
@@ -29,6 +72,33 @@ Frozen
 The revision is implemented as an ECO on the routed base database. The macros, the pins, the power grid and the clock tree are frozen. At most 250 cells may be added or moved. New flops join the existing clock leaves and scan chains of their units.
 
 The patch adds 16 flops: the threshold in the APB block, in the settings capture register and in the core's shadow register (four each), and two fold flags in each of stages 4 and 5 of the splitter. The threshold leads the settings payload, so every existing payload and shadow register keeps its bit positions and its name. The tracker is not changed. A folded seam clears its cut flag before the tracker's stage register, so the loop gets no new logic.
+
+Sign-off configuration
+----------------------
+
+``signoff/shrew_sbc_sliver.toml`` includes the locked ``signoff/shrew_sbc.limits.toml`` unchanged and is named ``shrew_sbc-sliver``, a variant of ``shrew_sbc``. Its modes, macros, crossings and exceptions are those of ``signoff/shrew_sbc.toml``. Its ``[vars]`` name the ECO stage's folder (``eco``, default ``build/eco/layout``), the routed base build (``base``, default ``build/flow``) and the flow's synthesis of the patched RTL (``resynth``, default ``build/eco/flow``). The make targets pass ``eco`` and ``base`` with ``-D`` from ``ECO_FLOW`` and ``BASE_FLOW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - value
+   * - ``files.synth``
+     - ``$resynth/synth/shrew_sbc.v``, the flow's synthesis of the patched RTL (see Cell count)
+   * - ``files.odb``, ``files.gds``
+     - ``$eco/6_final.odb``, ``$eco/6_final.gds``
+   * - ``frozen.start``
+     - ``$base/6_final.odb``, the routed base database with its fill, which the ECO's final stage also adds
+   * - ``frozen.keep``
+     - ports, pins, pin order, outline and clock tree
+   * - ``frozen.layers``
+     - met5 and via4, which carry only the supply grid. Its met4 straps and met1 rails share their layers with signal wiring, which the ECO reroutes, so they cannot be held
+   * - ``frozen.except``
+     - the 16 new flops (``u_apb`` and ``u_link`` ``sliver_threshold``, ``u_settings_link`` ``captured`` bits 68:65, the splitter's ``stage4_fold_*`` and ``stage5_fold_*``), which join existing clock leaves
+   * - goal ``eco_cells_added_or_moved``
+     - ``cells_added + cells_moved``, at most 250
+
+Placement is not kept, because the ECO removes base cells and a removed cell counts as a change there. The macros therefore rest on the macro and placement checks and not on ``[frozen]``.
 
 Width tests
 ===========
@@ -223,11 +293,30 @@ Checks run
      - 11 of 12 runs pass, with 1000 shots per kcycle and 11 cycles of live latency. ``test=errors`` fails on its SEAM read-back, which writes 0xFFFF_FFFF and expects 0x0000_00FF, while the revision reads 0x0000_0FFF because bits 11:8 now hold the threshold. The run stops there
    * - the same ``test=errors`` with that one write changed to 0xFFFF_F0FF in a copy of the testbench under ``build/``
      - passes, so the rest of the run behaves as the base revision with the threshold at 0
+   * - ``signoff validate signoff/shrew_sbc_sliver.toml``, commit a751153
+     - the keys, types and limits are valid
+   * - ``make eco-bench THREADS=3`` on the patched RTL, commit a751153
+     - design and bench pass (16 of 16 items, 949 s with the build, 1.9 s of simulation). All 12 runs end with BENCH PASS, with 1000 shots per kcycle and 11 cycles of live latency. The same target at commit 1cfd80c, before the probe counted folded shots, also passed
+   * - ``make eco-function THREADS=3``, commit a751153
+     - started after ``eco-bench``; no result is recorded here
+   * - the patched model and testbench of commit a751153 on the base RTL (``design.json``'s files), a local Verilator build
+     - the seven runs at threshold 0 pass (workload, corners and empty, tracker, fields, barrier, resets, queues). ``test=errors`` fails on the SEAM read-back (design 0x0000_00FF, model 0x0000_0FFF), ``test=random`` with seeds 11 and 13 on ``shot_ready`` (a folded corner takes one input cycle in the model and two in the design) and with seed 12 on ``lane0_data``, and ``test=slivers`` on ``lane0_valid`` at the first worked shot, which the base revision cuts
+   * - the same on the base RTL, with the comparison against the model turned off in a scratch copy of the testbench, commit 1cfd80c
+     - the testbench's own checks fail: ``test=errors`` on the SEAM read-back, ``test=random`` seed 12 on the piece kind of a lane-0 record, ``test=slivers`` on a released whole record that matches no parked piece, and seeds 11 and 13 on the testbench's check that the model moves the next accepted record into stage 4
+   * - ``test=slivers`` on the patched RTL from a scratch copy in which one stimulus is spoiled at a time, commit a751153
+     - the unspoiled run passes, and every spoiled one fails on its own check: no threshold write in the paused subfield (shot 16 took threshold 3), a flowing write of the old value (shot 75 accepted after the commit took the old threshold), the two folds on the north line left out (phase carried across a fold on a north line never reached), the probe write of 15 not followed by the intended value (2 shots folded, 1 expected), new settings written after the APB reset alone (the probe left no near half and no whole record), a threshold of 4 written after the core reset (1 shot folded, 2 expected), no write during the core reset (1 shot folded, 2 expected), and the APB reset loop writing threshold 0 (the core lost its threshold)
 
-Not run: any test of the fold rule with the threshold above 0, because the model and testbench patches for the revision are not written yet. The corner folds, the east-queue decode and the hold-register cases therefore rest on reading only. The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Also not run are the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
+The local builds used Verilator 5.046 at ``-O0`` with a behavioural model of ``sky130_fd_sc_hd__sdlclkp_2`` and the kit's SRAM models, and ran each plusargs entry of ``design.json``. The scratch copies are not committed.
+
+The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Not run are the flow's synthesis of the patched RTL at this commit (``files.synth``), every check of ``signoff/shrew_sbc_sliver.toml`` beyond design and bench, coverage and mutants on the patched copy (see above), the ``[frozen]`` patterns against an ECO database, and the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
 
 Open
 ====
 
 * The 250-cell limit is not met. The flow's synthesis counts +608 in the touched modules, and the ECO stage, which synthesizes only the changed logic and reuses the base nets, adds 486 cells. The classifier's width tests take 301 of them. A cheaper patch needs a different test of the widths, since four exact tests modulo 2^12 cost about 45 cells each in any formulation tried.
 * The south piece of a west sliver carries its own slot in the pair tag, not its partner's, because the north piece has no slot yet when the south piece is enqueued.
+* The ECO stage writes no GDS (``$eco/6_final.gds`` has no make target yet), and ``$eco/6_final.odb`` does not exist, so the frozen, goals and layout checks of the revision's configuration have nothing to run on. The ``except`` patterns have not been matched against the names that the frozen check prints.
+* The testbench checks the pair-tag slot of a folded piece only through the comparison with the model, because such a piece has no live partner that carries its slot.
+* The specification does not give the number of cycles from the end of a SEAM write to the commit edge, so the testbench's own check of a threshold written in mid-traffic bounds the change by the write and by the end of the transfer. The exact edge is held by the comparison with the model, whose stream changes the outcome of every record.
+* The APB reset one to three cycles after a threshold write always dropped the transfer, so the case in which the core commits the threshold before it sees the APB reset was not reached.
+* A live whole record and a released whole record carry the same zero tag, so the testbench tells them apart on lane 0 by their data alone.
