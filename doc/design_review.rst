@@ -42,7 +42,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With pitch 1000 and threshold 8, a shot at x = 995 with w = 200 leaves a near sliver of 5. Folded, it is parked whole, but the queue word dropped x and the release rebuilds it at 1000.
      - high
      - The queue word carries the fixed coordinate's offset from its boundary from this revision on.
-     - test=corners and test=random check the offset of every phase-1 far piece; a folded sliver exists only after the sliver-merge change, which is not built yet
+     - test=corners and test=random check the offset of every phase-1 far piece; in the sliver-merge revision, test=slivers parks folded pieces through every queue and checks their positions
    * - R7
      - An APB write raises the settings request, the core has synchronized it, and rst_apb_n clears request and payload before the core copies the payload, which loses the settings that the core should keep. The status snapshot fails the same way under rst_core_n.
      - medium
@@ -82,7 +82,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A folded sliver and an ordinary far half with phase 1 have the same queue word, and a north half, a north-west piece and a north-east piece look alike in NS, yet the tag must give the piece kind.
      - high
      - The word's shape bits hold the piece kind (with a folded code), the phase and the overlap flag, decoded on release.
-     - test=corners (piece kinds of every parked piece); the folded code is produced only after the sliver-merge change, which is not built yet
+     - test=corners (piece kinds of every parked piece); in the sliver-merge revision, test=slivers checks the folded code and the zero tag of every released whole piece
    * - C5
      - A field of 44 columns with cuts on every line in every row needs 45 records. With 40, each line's record is replaced before the next row returns to it, so its phase restarts, while 48 records would keep it.
      - high
@@ -187,7 +187,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With P = 1000 and T = 8, corner (995, 900, 100, 200) has a west width of 5. The revision kept corners cut when a near sliver had a cut partner seam, so it left pieces 5 or 9 wide and recorded a seam on line {0, 0}.
      - high
      - Every seam of a corner folds on its own widths. A south sliver gives a parked north-west piece and a north-east piece through the hold register, a west sliver a parked south piece and a north piece through the hold register, and two near slivers one whole piece through the hold register, all named with existing tag kinds. The release decodes two new word combinations in the east queues.
-     - the revision's testbench patch (not written yet)
+     - test=slivers of the revision's testbench
    * - F2
      - The first estimate of the patch was about 340 cells against the limit of 250, most of it in four 12-bit width subtractors.
      - medium
@@ -197,7 +197,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Corner (990, 900, 12, 200) loses its east seam and takes one input cycle, but the interface kept the base row of two tracker cycles for every corner.
      - low
      - The revision's outcome rows give the corner and second-corner cases of folded corners.
-     - the revision's testbench patch (not written yet)
+     - test=slivers of the revision's testbench
    * - F4
      - Shot (1000, 100, 50, 50) at T = 1 is parked whole with offset 0, while the base revision cuts it, against the claim that T = 1 behaves as the base revision.
      - low
@@ -207,4 +207,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The read-back probe of SEAM bits 11:8 commits T = 15 to the core, so shot (990, 100, 200, 50) is parked whole while traffic runs.
      - low
      - The interface states that the probe is a live settings write, made with the input idle and followed by a write of the intended value.
-     - the revision's testbench patch (not written yet)
+     - test=slivers of the revision's testbench
