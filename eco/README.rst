@@ -298,7 +298,7 @@ Checks run
    * - ``make eco-bench THREADS=3`` on the patched RTL, commit a751153
      - design and bench pass (16 of 16 items, 949 s with the build, 1.9 s of simulation). All 12 runs end with BENCH PASS, with 1000 shots per kcycle and 11 cycles of live latency. The same target at commit 1cfd80c, before the probe counted folded shots, also passed
    * - ``make eco-function THREADS=3``, commit a751153
-     - started after ``eco-bench``; no result is recorded here
+     - design passed; the run was stopped after 36 minutes, while its coverage and mutant builds were still compiling, so it gave no coverage or mutant figure
    * - the patched model and testbench of commit a751153 on the base RTL (``design.json``'s files), a local Verilator build
      - the seven runs at threshold 0 pass (workload, corners and empty, tracker, fields, barrier, resets, queues). ``test=errors`` fails on the SEAM read-back (design 0x0000_00FF, model 0x0000_0FFF), ``test=random`` with seeds 11 and 13 on ``shot_ready`` (a folded corner takes one input cycle in the model and two in the design) and with seed 12 on ``lane0_data``, and ``test=slivers`` on ``lane0_valid`` at the first worked shot, which the base revision cuts
    * - the same on the base RTL, with the comparison against the model turned off in a scratch copy of the testbench, commit 1cfd80c
@@ -308,7 +308,7 @@ Checks run
 
 The local builds used Verilator 5.046 at ``-O0`` with a behavioural model of ``sky130_fd_sc_hd__sdlclkp_2`` and the kit's SRAM models, and ran each plusargs entry of ``design.json``. The scratch copies are not committed.
 
-The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Not run are the flow's synthesis of the patched RTL at this commit (``files.synth``), every check of ``signoff/shrew_sbc_sliver.toml`` beyond design and bench, coverage and mutants on the patched copy (see above), the ``[frozen]`` patterns against an ECO database, and the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
+The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Not run are the flow's synthesis of the patched RTL at this commit (``files.synth``), every check of ``signoff/shrew_sbc_sliver.toml`` beyond design and bench, a completed coverage and mutant run on the patched copy (``make eco-function``, see above), the ``[frozen]`` patterns against an ECO database, and the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
 
 Open
 ====
