@@ -79,11 +79,12 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/6_final.gds flow/routed_picture.py
 
 # the whole build from synthesis to gds, then every check of the sign-off and
 # the project's own checks of the final netlist and database, each run
-# whatever the others give
+# whatever the others give; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OWN := check-scan check-scan-bad check-four-state check-four-state-bad check-targets check-targets-bad
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds
 	@failed=0; \
-	signoff run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/full || failed=$$((failed + 1)); \
+	signoff run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
