@@ -14,8 +14,8 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental -allow_congestion
 
-# base nets by name, by a pin of a named instance, or behind the input buffer
-# of a port
+# base nets by name, by a pin of a named instance, behind the input buffer of
+# a port, or at the root of the buffers that drive a named net
 proc base_net {spec} {
   set block [ord::get_db_block]
   lassign $spec kind port pin
@@ -30,6 +30,23 @@ proc base_net {spec} {
         error "no instance $name"
       }
       set net [[$inst findITerm $pin] getNet]
+    }
+    root {
+      set net [$block findNet $name]
+      while {$net ne "NULL"} {
+        set driver [lsearch -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : "-"}}] -]
+        if {$driver eq ""} {
+          error "$port has no driver"
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {__(clk)?buf_} $master]} {
+          if {[regexp {__s?e?d[fl]} $master]} {
+            error "$port is driven by a register"
+          }
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
     }
     port {
       set net [[$block findBTerm $port] getNet]
@@ -66,18 +83,15 @@ set inputs {
   registers_core_rst_n 0 0 {pin u_link/settings\[40\]$_DFFE_PN1P_ SET_B} 0
   registers_capture 0 0 {pin u_link/u_settings_link/captured\[64\]$_DFFE_PP_ DE} 0
   registers_commit 0 0 {net u_link/settings_commit} 0
-  classifier_data 0 59 {net u_front/classified_data\[%d\]} 0
+  classifier_x 0 11 {net u_front/classified_data\[%d\]} 0
+  classifier_y 0 11 {net u_front/classified_data\[%d\]} 16
+  classifier_h 0 11 {net u_front/classified_data\[%d\]} 44
+  classifier_x_end 0 11 {net u_front/classified_north_end\[%d\]} 0
   classifier_east_edge 0 11 {net u_front/classified_east_edge\[%d\]} 0
   classifier_north_edge 0 11 {net u_front/classified_north_edge\[%d\]} 0
-  classifier_x_end 0 11 {net u_front/classified_north_end\[%d\]} 0
   classifier_cut_east_base 0 0 {net u_front/classified_cut_east} 0
   classifier_cut_north_base 0 0 {net u_front/classified_cut_north} 0
-  classifier_key_base 0 6 {net u_front/classified_key\[%d\]} 0
-  classifier_start_base 0 15 {net u_front/classified_start\[%d\]} 0
-  classifier_end_base 0 15 {net u_front/classified_end\[%d\]} 0
-  classifier_north_key 0 5 {net u_front/classified_north_key\[%d\]} 0
-  classifier_north_start 0 15 {net u_front/classified_north_start\[%d\]} 0
-  classifier_north_end 0 15 {net u_front/classified_north_end\[%d\]} 0
+  classifier_north_line_base 0 0 {root u_front/classified_key\[6\]} 0
   splitter_stage4_clk 0 0 {pin u_front/u_splitter/stage4_cut_east$_DFFE_PP_ CLK} 0
   splitter_load 0 0 {pin u_front/u_splitter/stage4_cut_east$_DFFE_PP_ DE} 0
   splitter_stage5_clk 0 0 {pin u_front/u_splitter/stage5_cut_east$_DFFE_PP_ CLK} 0
@@ -113,9 +127,7 @@ set inputs {
 # fan-out reaches both kinds stops the stage.
 set outputs [string map {ROUTER ^u_front/u_router/ PIECES ^u_front/split_(live|far_|corner_word|corner_queue)} {
   registers_prdata_next 8 11 {pin u_apb/prdata\[%d\]$_DFFE_PN0P_ D} 0 {^u_apb/prdata\[%d\]\$} {}
-  classifier_key 0 6 {net u_front/classified_key\[%d\]} 0 {^u_front/u_tracker/} {}
-  classifier_start 0 15 {net u_front/classified_start\[%d\]} 0 {^u_front/u_tracker/} {}
-  classifier_end_point 0 15 {net u_front/classified_end\[%d\]} 0 {^u_front/u_tracker/} {}
+  classifier_north_line 0 0 {root u_front/classified_key\[6\]} 0 {^u_front/(u_classifier|u_tracker)/} {^u_front/(classified_(key|start|end)\[|u_tracker/)}
   classifier_cut_east 0 0 {net u_front/classified_cut_east} 0 {^u_front/(_|u_tracker/|u_splitter/)} {}
   classifier_cut_north 0 0 {net u_front/classified_cut_north} 0 {^u_front/(_|u_tracker/|u_splitter/)} {}
   splitter_east_cut 0 15 {pin u_front/u_splitter/east_cut\[%d\]$_DFFE_PP_ Q} 0 {^u_front/u_splitter/} {}
@@ -135,8 +147,10 @@ set outputs [string map {ROUTER ^u_front/u_router/ PIECES ^u_front/split_(live|f
   splitter_corner_offset 0 3 {net u_front/split_corner_word\[%d\]} 60 ROUTER {corner_word\[%d\]\$}
   splitter_corner_bits 0 3 {net u_front/split_corner_word\[%d\]} 44 ROUTER {corner_word\[%d\]\$}
   splitter_corner_free 0 15 {net u_front/split_corner_word\[%d\]} 0 ROUTER {corner_word\[%d\]\$}
-  merge_lane0 4 10 {net lane_record\[%d\]} 88 {^u_lane0/} {}
-  merge_lane1 4 10 {net lane_record\[%d\]} 0 {^u_lane1/} {}
+  merge_lane0_kind 0 0 {net lane_record\[%d\]} 96 {^u_lane0/} {}
+  merge_lane0_fields 4 6 {net lane_record\[%d\]} 88 {^u_lane0/} {}
+  merge_lane1_kind 0 0 {net lane_record\[%d\]} 8 {^u_lane1/} {}
+  merge_lane1_fields 4 6 {net lane_record\[%d\]} 0 {^u_lane1/} {}
 }]
 
 # new registers: name in the delta, base name (%d is the bit plus the
@@ -347,6 +361,38 @@ proc take {iterm new_net allow} {
   return [expr {$taken + 1}]
 }
 
+# A buffer whose whole fan-out is taken moves with its tree, so the delta
+# output drives the base's own buffering. Other buffers are looked through.
+proc take_from {net new_net scope allow} {
+  global new_cells touched
+  set taken 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $new_cells [$inst getName]] || [string match *diode* $master]
+        || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {![regexp {__(clk)?buf_} $master]} {
+      if {[regexp $scope [plain_name $inst]]} {
+        incr taken [take $iterm $new_net $allow]
+      }
+      continue
+    }
+    set ends [endpoints $iterm]
+    set inside [llength [lsearch -all -regexp $ends $allow]]
+    if {$inside == 0} continue
+    if {$inside == [llength $ends] && [regexp $scope [plain_name $inst]]} {
+      dict set touched [$net getName] 1
+      $iterm disconnect
+      $iterm connect $new_net
+      incr taken
+    } else {
+      incr taken [take_from [[$inst findITerm X] getNet] $new_net $scope $allow]
+    }
+  }
+  return $taken
+}
+
 # substitution of the delta outputs
 set moved 0
 set touched {}
@@ -360,18 +406,29 @@ foreach {port first last spec offset scope allow} $outputs {
     if {$allow_bit eq ""} {
       set allow_bit .
     }
-    set taken 0
-    foreach iterm [sinks $base] {
-      if {[regexp $scope_bit [plain_name [$iterm getInst]]]} {
-        incr taken [take $iterm $new_net $allow_bit]
-      }
-    }
+    set taken [take_from $base $new_net $scope_bit $allow_bit]
     if {$taken == 0} {
       error "$key takes no sink of [$base getName]"
     }
     incr moved $taken
   }
 }
+# The line select is the root of the base's own key, start and end
+# multiplexers, so it must reach every bit of all three.
+set reached {}
+foreach iterm [sinks [delta_net classifier_north_line]] {
+  foreach end [endpoints $iterm] {
+    dict set reached $end 1
+  }
+}
+foreach {name width} {key 6 start 16 end 16} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    if {![dict exists $reached "u_front/classified_$name\[$bit\]"]} {
+      error "the line select does not reach u_front/classified_$name\[$bit\]"
+    }
+  }
+}
+
 puts "$moved sinks moved to the delta outputs, [llength [lsearch -all [lmap inst $added {$inst getName}] eco_clone_*]] cells cloned"
 
 # cells whose outputs no longer reach anything are removed, buffers of the

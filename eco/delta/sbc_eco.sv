@@ -17,21 +17,16 @@ module sbc_eco (
   input  logic        registers_commit,
   output logic [11:8] registers_prdata_next,
 
-  input  logic [59:0] classifier_data,
+  input  logic [11:0] classifier_x,
+  input  logic [11:0] classifier_y,
+  input  logic [11:0] classifier_h,
+  input  logic [11:0] classifier_x_end,
   input  logic [11:0] classifier_east_edge,
   input  logic [11:0] classifier_north_edge,
-  input  logic [11:0] classifier_x_end,
   input  logic        classifier_cut_east_base,
   input  logic        classifier_cut_north_base,
-  input  logic [6:0]  classifier_key_base,
-  input  logic [15:0] classifier_start_base,
-  input  logic [15:0] classifier_end_base,
-  input  logic [5:0]  classifier_north_key,
-  input  logic [15:0] classifier_north_start,
-  input  logic [15:0] classifier_north_end,
-  output logic [6:0]  classifier_key,
-  output logic [15:0] classifier_start,
-  output logic [15:0] classifier_end_point,
+  input  logic        classifier_north_line_base,
+  output logic        classifier_north_line,
   output logic        classifier_cut_east,
   output logic        classifier_cut_north,
 
@@ -80,11 +75,14 @@ module sbc_eco (
 
   input  logic [87:0] merge_lane0_base,
   input  logic [87:0] merge_lane1_base,
-  output logic [10:4] merge_lane0,
-  output logic [10:4] merge_lane1
+  output logic        merge_lane0_kind,
+  output logic [6:4]  merge_lane0_fields,
+  output logic        merge_lane1_kind,
+  output logic [6:4]  merge_lane1_fields
 );
 
   logic [3:0] threshold;
+  logic [3:0] threshold_n;
   logic       fold_east;
   logic       fold_north;
 
@@ -106,30 +104,27 @@ module sbc_eco (
     .capture          (registers_capture),
     .commit           (registers_commit),
     .prdata_next      (registers_prdata_next),
-    .threshold        (threshold)
+    .threshold        (threshold),
+    .threshold_n      (threshold_n)
   );
 
   sbc_eco_classifier u_classifier (
-    .data           (classifier_data),
-    .east_edge      (classifier_east_edge),
-    .north_edge     (classifier_north_edge),
-    .x_end          (classifier_x_end),
-    .threshold      (threshold),
-    .cut_east_base  (classifier_cut_east_base),
-    .cut_north_base (classifier_cut_north_base),
-    .key_base       (classifier_key_base),
-    .start_base     (classifier_start_base),
-    .end_base       (classifier_end_base),
-    .north_key      (classifier_north_key),
-    .north_start    (classifier_north_start),
-    .north_end      (classifier_north_end),
-    .key            (classifier_key),
-    .start          (classifier_start),
-    .end_point      (classifier_end_point),
-    .cut_east       (classifier_cut_east),
-    .cut_north      (classifier_cut_north),
-    .fold_east      (fold_east),
-    .fold_north     (fold_north)
+    .x               (classifier_x),
+    .y               (classifier_y),
+    .h               (classifier_h),
+    .x_end           (classifier_x_end),
+    .east_edge       (classifier_east_edge),
+    .north_edge      (classifier_north_edge),
+    .threshold       (threshold),
+    .threshold_n     (threshold_n),
+    .cut_east_base   (classifier_cut_east_base),
+    .cut_north_base  (classifier_cut_north_base),
+    .north_line_base (classifier_north_line_base),
+    .north_line      (classifier_north_line),
+    .cut_east        (classifier_cut_east),
+    .cut_north       (classifier_cut_north),
+    .fold_east       (fold_east),
+    .fold_north      (fold_north)
   );
 
   sbc_eco_splitter u_splitter (
@@ -180,10 +175,12 @@ module sbc_eco (
   );
 
   sbc_eco_merge u_merge (
-    .lane0_base (merge_lane0_base),
-    .lane1_base (merge_lane1_base),
-    .lane0      (merge_lane0),
-    .lane1      (merge_lane1)
+    .lane0_base   (merge_lane0_base),
+    .lane1_base   (merge_lane1_base),
+    .lane0_kind   (merge_lane0_kind),
+    .lane0_fields (merge_lane0_fields),
+    .lane1_kind   (merge_lane1_kind),
+    .lane1_fields (merge_lane1_fields)
   );
 
 endmodule

@@ -1,81 +1,132 @@
 module sbc_eco_classifier (
-  input  logic [59:0] data,
+  input  logic [11:0] x,
+  input  logic [11:0] y,
+  input  logic [11:0] h,
+  input  logic [11:0] x_end,
   input  logic [11:0] east_edge,
   input  logic [11:0] north_edge,
-  input  logic [11:0] x_end,
   input  logic [3:0]  threshold,
+  input  logic [3:0]  threshold_n,
 
   input  logic        cut_east_base,
   input  logic        cut_north_base,
-  input  logic [6:0]  key_base,
-  input  logic [15:0] start_base,
-  input  logic [15:0] end_base,
-  input  logic [5:0]  north_key,
-  input  logic [15:0] north_start,
-  input  logic [15:0] north_end,
+  input  logic        north_line_base,
 
-  output logic [6:0]  key,
-  output logic [15:0] start,
-  output logic [15:0] end_point,
+  output logic        north_line,
   output logic        cut_east,
   output logic        cut_north,
   output logic        fold_east,
   output logic        fold_north
 );
 
-  logic [11:0] x;
-  logic [11:0] y;
-  logic [11:0] h;
+  // y + h, low 12 bits
   logic [11:0] y_end;
+  logic [11:1] carry;
 
-  assign x = data[11:0];
-  assign y = data[27:16];
-  assign h = data[55:44];
-  assign y_end = y + h;
+  sky130_fd_sc_hd__ha_1 u_sum_low (
+    .A    (y[0]),
+    .B    (h[0]),
+    .COUT (carry[1]),
+    .SUM  (y_end[0])
+  );
 
-  // value == base + step (down = 0) or base - step (down = 1), modulo 2^8
-  function automatic logic steps_from(input logic [7:0] value, input logic [7:0] base, input logic step,
-                                      input logic down);
-    logic [7:0] toggle;
-    logic       run;
-    run = 1'b1;
-    for (int b = 0; b < 8; b++) begin
-      toggle[b] = step && run;
-      run = run && base[b] != down;
-    end
-    return (value ^ base) == toggle;
-  endfunction
+  for (genvar i = 1; i < 11; i++) begin : g_sum
+    sky130_fd_sc_hd__fa_1 u_sum (
+      .A    (y[i]),
+      .B    (h[i]),
+      .CIN  (carry[i]),
+      .COUT (carry[i + 1]),
+      .SUM  (y_end[i])
+    );
+  end
 
-  logic [4:0] west_low;
-  logic [4:0] east_low;
-  logic [4:0] south_low;
-  logic [4:0] north_low;
+  sky130_fd_sc_hd__xor3_1 u_sum_high (
+    .A (y[11]),
+    .B (h[11]),
+    .C (carry[11]),
+    .X (y_end[11])
+  );
+
+  // width tests on each side of both lines
+  logic [3:1] east_edge_n;
+  logic [3:1] north_edge_n;
+  logic [3:0] west_width_n;
+  logic [3:0] east_width;
+  logic [3:0] south_width_n;
+  logic [3:0] north_width;
   logic       west_sliver;
   logic       east_sliver;
   logic       south_sliver;
   logic       north_sliver;
 
-  assign west_low = {1'b0, east_edge[3:0]} - {1'b0, x[3:0]};
-  assign east_low = {1'b0, x_end[3:0]} - {1'b0, east_edge[3:0]};
-  assign south_low = {1'b0, north_edge[3:0]} - {1'b0, y[3:0]};
-  assign north_low = {1'b0, y_end[3:0]} - {1'b0, north_edge[3:0]};
+  assign east_edge_n = ~east_edge[3:1];
+  assign north_edge_n = ~north_edge[3:1];
 
-  assign west_sliver = west_low[3:0] < threshold && steps_from(x[11:4], east_edge[11:4], west_low[4], 1'b1);
-  assign east_sliver = east_low[3:0] < threshold && steps_from(x_end[11:4], east_edge[11:4], east_low[4], 1'b0);
-  assign south_sliver = south_low[3:0] < threshold && steps_from(y[11:4], north_edge[11:4], south_low[4], 1'b1);
-  assign north_sliver = north_low[3:0] < threshold && steps_from(y_end[11:4], north_edge[11:4], north_low[4], 1'b0);
+  sbc_eco_near_test u_west (
+    .boundary   (east_edge),
+    .boundary_n (east_edge_n),
+    .start      (x),
+    .threshold  (threshold),
+    .width_n    (west_width_n),
+    .sliver     (west_sliver)
+  );
 
-  // key bit 6 is the inverted east crossing, and a vertical seam with a sliver gives way to the north line
-  logic east_dropped;
+  sbc_eco_far_test u_east (
+    .finish      (x_end),
+    .boundary    (east_edge),
+    .boundary_n  (east_edge_n),
+    .threshold_n (threshold_n),
+    .width       (east_width),
+    .sliver      (east_sliver)
+  );
 
-  assign east_dropped = !key_base[6] && (west_sliver || east_sliver);
-  assign key = east_dropped ? {1'b1, north_key} : key_base;
-  assign start = east_dropped ? north_start : start_base;
-  assign end_point = east_dropped ? north_end : end_base;
+  sbc_eco_near_test u_south (
+    .boundary   (north_edge),
+    .boundary_n (north_edge_n),
+    .start      (y),
+    .threshold  (threshold),
+    .width_n    (south_width_n),
+    .sliver     (south_sliver)
+  );
+
+  sbc_eco_far_test u_north (
+    .finish      (y_end),
+    .boundary    (north_edge),
+    .boundary_n  (north_edge_n),
+    .threshold_n (threshold_n),
+    .width       (north_width),
+    .sliver      (north_sliver)
+  );
+
+  // near width below the far width, for a tie of two slivers
+  logic [4:1] west_narrower;
+  logic [4:1] south_narrower;
+
+  assign west_narrower[1] = west_width_n[0] && east_width[0];
+  assign south_narrower[1] = south_width_n[0] && north_width[0];
+
+  for (genvar i = 1; i < 4; i++) begin : g_tie
+    sky130_fd_sc_hd__maj3_1 u_west (
+      .A (west_width_n[i]),
+      .B (east_width[i]),
+      .C (west_narrower[i]),
+      .X (west_narrower[i + 1])
+    );
+    sky130_fd_sc_hd__maj3_1 u_south (
+      .A (south_width_n[i]),
+      .B (north_width[i]),
+      .C (south_narrower[i]),
+      .X (south_narrower[i + 1])
+    );
+  end
+
+  // The base's line select is low for a crossed east line. A vertical seam
+  // with a sliver gives way to the north line.
+  assign north_line = north_line_base || west_sliver || east_sliver;
 
   assign cut_east = cut_east_base && !west_sliver && !east_sliver;
   assign cut_north = cut_north_base && !south_sliver && !north_sliver;
-  assign fold_east = cut_east_base && west_sliver && (!east_sliver || west_low[3:0] < east_low[3:0]);
-  assign fold_north = cut_north_base && south_sliver && (!north_sliver || south_low[3:0] < north_low[3:0]);
+  assign fold_east = cut_east_base && west_sliver && (!east_sliver || west_narrower[4]);
+  assign fold_north = cut_north_base && south_sliver && (!north_sliver || south_narrower[4]);
 
 endmodule

@@ -18,7 +18,8 @@ module sbc_eco_registers (
   input  logic        commit,
 
   output logic [11:8] prdata_next,
-  output logic [3:0]  threshold
+  output logic [3:0]  threshold,
+  output logic [3:0]  threshold_n
 );
 
   // SEAM bits 11:8 in the APB domain
@@ -51,12 +52,19 @@ module sbc_eco_registers (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      threshold <= '0;
-    end else if (commit) begin
-      threshold <= captured;
-    end
+  // the far-side width tests take the inverted threshold from the flop
+  logic [3:0] next_threshold;
+
+  assign next_threshold = commit ? captured : threshold;
+
+  for (genvar i = 0; i < 4; i++) begin : g_threshold
+    sky130_fd_sc_hd__dfrbp_1 u_flop (
+      .CLK     (core_clk),
+      .D       (next_threshold[i]),
+      .RESET_B (core_rst_n),
+      .Q       (threshold[i]),
+      .Q_N     (threshold_n[i])
+    );
   end
 
 endmodule

@@ -92,8 +92,18 @@ module sbc_eco_splitter (
   logic [3:0] south_sliver;
   logic       east_field_queue;
 
-  assign west_sliver = east_cut_base[3:0] - x[3:0];
-  assign south_sliver = north_cut_base[3:0] - y[3:0];
+  sbc_eco_nibble_difference u_west (
+    .minuend    (east_cut_base[3:0]),
+    .subtrahend (x[3:0]),
+    .difference (west_sliver)
+  );
+
+  sbc_eco_nibble_difference u_south (
+    .minuend    (north_cut_base[3:0]),
+    .subtrahend (y[3:0]),
+    .difference (south_sliver)
+  );
+
   assign east_field_queue = corner_queue == 2'd2;
 
   assign far_offset = far_offset_base | (stage5_fold_east ? west_sliver : stage5_fold_north ? south_sliver : 4'd0);

@@ -1,0 +1,61 @@
+module sbc_eco_far_test (
+  input  logic [11:0] finish,
+  input  logic [11:0] boundary,
+  input  logic [3:1]  boundary_n,
+  input  logic [3:0]  threshold_n,
+  output logic [3:0]  width,
+  output logic        sliver
+);
+
+  // low nibble of finish - boundary with its carry
+  logic [4:1] carry;
+
+  assign width[0] = finish[0] ^ boundary[0];
+  assign carry[1] = finish[0] || !boundary[0];
+
+  for (genvar i = 1; i < 4; i++) begin : g_low
+    sky130_fd_sc_hd__fa_1 u_add (
+      .A    (finish[i]),
+      .B    (boundary_n[i]),
+      .CIN  (carry[i]),
+      .COUT (carry[i + 1]),
+      .SUM  (width[i])
+    );
+  end
+
+  // bits 11:4 zero, tested bit by bit as in the near test
+  logic [11:4] miss;
+
+  sky130_fd_sc_hd__xnor3_1 u_miss_low (
+    .A (finish[4]),
+    .B (boundary[4]),
+    .C (carry[4]),
+    .X (miss[4])
+  );
+
+  for (genvar i = 5; i < 12; i++) begin : g_high
+    sky130_fd_sc_hd__xnor3_1 u_miss (
+      .A (finish[i]),
+      .B (boundary[i]),
+      .C (finish[i - 1] || !boundary[i - 1]),
+      .X (miss[i])
+    );
+  end
+
+  // carry of width - threshold, clear when the width is below it
+  logic [4:1] above;
+
+  assign above[1] = width[0] || threshold_n[0];
+
+  for (genvar i = 1; i < 4; i++) begin : g_above
+    sky130_fd_sc_hd__maj3_1 u_carry (
+      .A (width[i]),
+      .B (threshold_n[i]),
+      .C (above[i]),
+      .X (above[i + 1])
+    );
+  end
+
+  assign sliver = !above[4] && miss == '0;
+
+endmodule
