@@ -214,13 +214,21 @@ The revision does not fit the limit by this count. Without the merge, the touche
 ECO stage
 =========
 
-The ECO is a stage on the base's routed database (``5_2_route.odb``). The changed logic is written as delta modules in ``delta/``, whose inputs are nets of the base netlist with stable names (register outputs, ports behind their input buffers and the module-boundary nets that the hierarchical synthesis keeps) and whose outputs take over chosen sinks of base nets. ``synth.tcl`` synthesizes the delta alone with the flow's Yosys, the kit's typical library and the platform's dont-use list. ABC maps it with its cut-based area mapper, because the stock area script maps for delay first and gave 547 cells for the classifier's delta against 298.
+The ECO is a stage on the base's routed database (``5_2_route.odb``). The changed logic is written as delta modules in ``delta/``, whose inputs are nets of the base netlist with stable names (register outputs, ports behind their input buffers and the module-boundary nets that the hierarchical synthesis keeps) and whose outputs take over chosen sinks of base nets. ``synth.tcl`` synthesizes the delta alone with the flow's Yosys, the kit's typical library and the platform's dont-use list. ABC maps it with its cut-based area mapper in two rounds, against a copy of the library in which every cell costs 100 more than its area, because the stage is limited by its cell count and not by its area. The stock area script maps for delay first and gave 547 cells for the previous classifier delta against 298.
+
+ABC maps adders and comparators into long chains of two-input gates. The width tests, the sum ``y + h``, the sliver differences of the splitter and the merge's decode are therefore written with kit cells placed by hand (``fa_1``, ``ha_1``, ``xor3_1``, ``xnor3_1``, ``maj3_1`` and a few gates), which ABC leaves alone, and only the glue between them is mapped. A width test ``p − q`` below ``T`` takes 27 cells:
+
+* the low nibble of ``p − q`` with its borrow from three full adders, which take one inverted operand each. The inverted edge bits are shared by the two tests of a line.
+* bits 11:4 of the difference tested for zero without a carry chain. A zero result needs each bit of ``p`` and ``q`` to agree with the carry that a zero below it gives, which is ``p[i−1] | !q[i−1]``, so each bit takes one three-input parity cell and one OR gate.
+* the nibble compared with ``T`` by a carry chain of three majority cells. The near test uses ``T`` and its nibble in inverted form, the far test uses ``!T``, which the core's threshold flop gives on its ``Q_N`` output (``sdfrbp`` after the scan swap).
+
+The tie of two slivers is a carry chain of the near and far nibbles (four cells per line).
 
 ``eco.tcl`` then works in OpenROAD:
 
 1. It creates the delta's cells and connects their inputs to the base nets listed in the script.
 2. The 16 new registers take their RTL names, become scan flops, and join the clock leaf, scan enable and scan chain of a register of their own stage (for example ``stage4_fold_east`` after ``stage4_cut_east``).
-3. Each delta output takes over the sinks of a base net that lie in its scope (an instance name pattern) and whose fan-out reaches only the endpoints given. The search looks through buffers and leaves scan inputs and diodes alone. A sink whose fan-out reaches both sides is cloned.
+3. Each delta output takes over the sinks of a base net that lie in its scope (an instance name pattern) and whose fan-out reaches only the endpoints given. A buffer whose whole fan-out is taken moves with its tree, so the delta output drives the base's own buffering. Other buffers are looked through. Scan inputs and diodes stay. A sink whose fan-out reaches both sides is cloned.
 4. Cells whose outputs no longer reach anything are removed.
 5. New cells start at the centre of the cells that they connect and are legalized with every other cell locked.
 6. Nets that gained or lost a pin are routed again by an incremental global route and a detailed route. ``ECO_ROUTE_ITERATIONS`` caps the router's passes, and 0 leaves out the detailed route.
@@ -232,50 +240,69 @@ The final stage of the flow (``flow/final.tcl``) then adds fill and writes the E
    make eco-delta ECO_FLOW=build/eco/layout
    make eco-db BASE_FLOW=<routed base build> ECO_FLOW=build/eco/layout THREADS=4
 
-The substitutions rest on three facts of the base netlist that are checked by the script (it stops when a scope takes no sink or a sink is mixed). The classifier's bit 6 of the tracker key is the inverted east crossing. The splitter's stage-5 edge registers are the cut positions (``east_cut``, ``north_cut``), and its phase registers are ``pe`` and ``pn``. The merge's lane records keep the head word in their data field.
+The substitutions rest on four facts of the base netlist that are checked by the script (it stops when a scope takes no sink). The classifier's key, start and end multiplexers of the tracker are selected by one net, the inverted east crossing, which is found as the root of the buffers that drive bit 6 of the key. The delta's line select (the root, or a sliver on either side of the vertical line) takes over every sink of that root whose fan-out ends at the key, the start, the end or the tracker, and the script stops unless it then reaches all 38 bits of the three. The triangle count and the base cut flag keep the root. The splitter's stage-5 edge registers are the cut positions (``east_cut``, ``north_cut``), and its phase registers are ``pe`` and ``pn``. The merge's lane records keep the head word in their data field.
 
 Cell count of the stage
 -----------------------
 
-The delta of commit 93bb2ba, run on the integration build's routed database with ``ECO_ROUTE_ITERATIONS=0`` at four threads (about 20 s to the incremental global route), gives:
+The delta of commit 154b1fd, run on the integration build's routed database with ``ECO_ROUTE_ITERATIONS=0`` at two threads (about 30 s to the incremental global route), is compared with the previous delta of commit 93bb2ba below. The parts were synthesized alone with ``synth.tcl`` in a scratch copy with the top module changed, and they add up to the whole delta in both commits.
+
+.. code-block:: sh
+
+   make eco-delta ECO_FLOW=build/eco/layout
+   make eco-count BASE_FLOW=<integration build>/flow ECO_FLOW=build/eco/layout \
+     THREADS=2 ECO_ROUTE_ITERATIONS=0
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - cells (synthesized alone)
-     - of which
+     - 93bb2ba
+     - 154b1fd
+     - now made of
    * - registers (APB field, capture, core copy, read data)
      - 34
-     - 12 flops
-   * - classifier (four width tests, tie decision, cut flags, tracker key select)
+     - 33
+     - 12 flops, 8 enable multiplexers, 13 for decode and read data
+   * - classifier
      - 301
-     - 38 key, start and end multiplexers, 30 for ``y + h``
-   * - splitter (fold flags, folded cut, offsets, word bits)
+     - 141
+     - four width tests of 27, ``y + h`` 12, inverted edge bits 6, ties 8, cut and fold flags and line select 7
+   * - splitter
      - 134
-     - 4 flops, 32 cut multiplexers
-   * - merge (north-seam decode on the two lane records)
+     - 111
+     - 4 flops, 32 cut multiplexers, 18 for the two sliver nibbles, 57 for offsets, the free coordinate at both field edges (12 of them OR gates on bits 15:4), word bits and branch flags
+   * - merge
      - 30
-     -
-   * - whole delta, synthesized together
+     - 16
+     - eight cells on each lane record
+   * - whole delta
      - 484
+     - 301
      -
 
 .. list-table::
    :header-rows: 1
 
    * - against the base's ``5_2_route.odb``
-     - cells
-   * - added (484 delta cells and 2 clones of splitter gates)
+     - 93bb2ba
+     - 154b1fd
+   * - added (delta cells and clones)
      - 486
-   * - removed (buffers of moved sinks and 10 splitter gates)
+     - 303 (2 clones, both inverters)
+   * - removed
      - 73
+     - 19
    * - resized
+     - 0
      - 0
    * - moved
      - 0
+     - 0
 
-The stage therefore adds 486 cells against the limit of 250. The width tests of the classifier are 60% of it, and no formulation of them tried so far comes near the budget on its own.
+The steps were measured by synthesizing the delta alone in scratch copies with the same Yosys commands. The mapping on cell count alone took the previous delta from 484 to 427. The splitter went from 126 to 111 with its sliver nibbles in placed cells, and the merge decode from 22 (the best ABC script tried) to 16. The classifier's 141 include the width tests in placed cells and the line select, which replaces 39 key, start and end multiplexers of the previous delta with one OR gate. Fewer cells are removed because buffers now move with their trees instead of being emptied.
+
+The stage adds 303 cells, 53 over the specification's limit of 250.
 
 Checks run
 ==========
@@ -306,14 +333,27 @@ Checks run
    * - ``test=slivers`` on the patched RTL from a scratch copy in which one stimulus is spoiled at a time, commit a751153
      - the unspoiled run passes, and every spoiled one fails on its own check: no threshold write in the paused subfield (shot 16 took threshold 3), a flowing write of the old value (shot 75 accepted after the commit took the old threshold), the two folds on the north line left out (phase carried across a fold on a north line never reached), the probe write of 15 not followed by the intended value (2 shots folded, 1 expected), new settings written after the APB reset alone (the probe left no near half and no whole record), a threshold of 4 written after the core reset (1 shot folded, 2 expected), no write during the core reset (1 shot folded, 2 expected), and the APB reset loop writing threshold 0 (the core lost its threshold)
 
+   * - each delta module of commit 154b1fd against the same module of the previous delta (commit 93bb2ba), Yosys with the kit cells read from the typical library's functions (``read_liberty``, ``flatten``, ``async2sync``, ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``)
+     - all equivalence points proven: classifier 141, splitter 87, merge 190, registers 58. The classifier is wrapped with a model of the base's key, start and end multiplexers on both sides, driven by the base's select in the previous delta and by the new line select, and the merge's unchanged record bits are taken from the base record. The threshold's inverted input is tied to the inverted threshold
+   * - the same classifier check on a copy with the tie's comparison changed from ``<`` to ``<=`` (first term of the near-below-far carry chain)
+     - fails on ``fold_east``, so the check sees a single changed comparison
+
 The local builds used Verilator 5.046 at ``-O0`` with a behavioural model of ``sky130_fd_sc_hd__sdlclkp_2`` and the kit's SRAM models, and ran each plusargs entry of ``design.json``. The scratch copies are not committed.
 
-The equivalence check above covers the classifier's new tests against the previous patch, not the revision against its specification. Not run are the flow's synthesis of the patched RTL at this commit (``files.synth``), every check of ``signoff/shrew_sbc_sliver.toml`` beyond design and bench, a completed coverage and mutant run on the patched copy (``make eco-function``, see above), the ``[frozen]`` patterns against an ECO database, and the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
+The equivalence checks above cover the classifier's new tests against the previous patch and the delta against the previous delta, not the revision against its specification. The delta's check rests on the model of the base's multiplexers, which ``eco.tcl`` holds to the routed netlist only by the reach of the line select. Not run are the flow's synthesis of the patched RTL at this commit (``files.synth``), every check of ``signoff/shrew_sbc_sliver.toml`` beyond design and bench, a completed coverage and mutant run on the patched copy (``make eco-function``, see above), the ``[frozen]`` patterns against an ECO database, and the timing of the patched RTL and of the ECO (the tracker loop had 0.763 ns of slack against its 1 ns reserve on the earlier base database), the ECO's detailed route and final stage (``make eco-db``), and a completed equivalence check of the ECO netlist. A development check with Yosys (``equiv_make``, ``equiv_simple``) of the ECO's routed netlist against the flow's synthesis of the patched RTL matched all 10,155 registers of the synthesis by name, but it also failed registers that the ECO does not touch (``u_lane0.flight_epoch``), so the fault lies in that check's set-up (the SRAM outputs and clock-gate models), and its result says nothing yet about the ECO. The wrong-delta case was therefore not run either.
 
 Open
 ====
 
-* The 250-cell limit is not met. The flow's synthesis counts +608 in the touched modules, and the ECO stage, which synthesizes only the changed logic and reuses the base nets, adds 486 cells. The classifier's width tests take 301 of them. A cheaper patch needs a different test of the widths, since four exact tests modulo 2^12 cost about 45 cells each in any formulation tried.
+* The 250-cell limit is not met. The ECO stage adds 303 cells (commit 154b1fd, see Cell count of the stage). The four width tests take 108, the splitter 111 and the registers 33. The ideas that were judged and not used:
+
+  * ``y + h``. The base forms it, but only inside the classifier and without a stable name (it leaves the module only as ``classified_end`` when the east line is selected), so the delta adds its own 12-cell adder. ``x + w`` is reused from ``classified_north_end``.
+  * Base differences and offsets in the splitter. The base netlist merges the east and north offset cones, the overlap sums and the free coordinate into shared cells (one gate on an overlap bit reaches 16 bits of the corner word and both offset fields), so no net carries the east offset, ``−a`` or a width alone, and a substitution there would change the north seam as well.
+  * One width test shared between the lines or between ``a`` and ``b``. Both seams of a record are judged in the cycle in which it moves into stage 4, at one record per cycle, so every structure is busy in every cycle. ``a + b = w`` gives ``b`` from ``a`` only where ``a`` is known to be small, and the cut decision needs both tests exactly when neither is.
+  * Stage registers carrying the slivers. The shape bits of the stage 4 and 5 records are free for every cut record, but hold one nibble, while a corner folded on both lines at both field edges needs both. Moving the cut into the stage 4 register costs the same 16 multiplexers per line and loses the edge that the offset is formed from.
+
+  Reaching 250 needs about 53 cells more, which is more than the splitter's cut multiplexers and the free coordinate's OR gates together. That points at the queue words of the specification (a folded piece with its own kind, so that the release and not the splitter moves the cut) and is not a change of formulation.
+* The line select now drives the classifier's key, start and end multiplexers and the tracker's line decode through the delta's OR gate, so the path from the stage 3 record to the tracker's stage 4 registers is longer than in the base. Its timing, like that of every other delta path, has not been run.
 * The south piece of a west sliver carries its own slot in the pair tag, not its partner's, because the north piece has no slot yet when the south piece is enqueued.
 * The ECO stage writes no GDS (``$eco/6_final.gds`` has no make target yet), and ``$eco/6_final.odb`` does not exist, so the frozen, goals and layout checks of the revision's configuration have nothing to run on. The ``except`` patterns have not been matched against the names that the frozen check prints.
 * The testbench checks the pair-tag slot of a folded piece only through the comparison with the model, because such a piece has no live partner that carries its slot.
