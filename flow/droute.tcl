@@ -28,7 +28,11 @@ set antenna_iterations [expr {$overflowed ? 16 : 64}]
 if {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)]} {
   set antenna_iterations $::env(ANTENNA_ROUTE_ITERATIONS)
 }
-set antenna_rounds [expr {$overflowed ? 1 : 4}]
+# Over overflow the antennas that the global route's repair left are repaired
+# in the repair stage, whose round routes globally again when the repair
+# stops. Here a round after twelve iterations stopped in its own global route
+# (GRT-0183), and 60 nets were left unrouted.
+set antenna_rounds [expr {$overflowed ? 0 : 4}]
 
 # Over overflow a repair of five iterations at a 30% margin inserted 5,079
 # diodes and then stopped in its own incremental global route (GRT-0232), so
@@ -47,6 +51,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 {*}$antenna_args} message]
   if {$stopped} {
     puts "antenna repair stopped: $message"
+    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_antenna_route.rpt
   }
   detailed_route {*}$route_args -droute_end_iter $antenna_iterations
   if {$stopped} {
