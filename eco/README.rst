@@ -354,6 +354,7 @@ Open
 
   Reaching 250 needs about 53 cells more, which is more than the splitter's cut multiplexers and the free coordinate's OR gates together. That points at the queue words of the specification (a folded piece with its own kind, so that the release and not the splitter moves the cut) and is not a change of formulation.
 * The line select now drives the classifier's key, start and end multiplexers and the tracker's line decode through the delta's OR gate, so the path from the stage 3 record to the tracker's stage 4 registers is longer than in the base. Its timing, like that of every other delta path, has not been run.
+* The RTL patch forms the free coordinate of a folded piece at a field edge from the 4-bit sliver, while the specification gives it as x − E modulo 2^16. The two differ for a shot whose x lies more than 4,096 east of its edge. This was found by reading the patch and has not been tested, and neither the patch nor the specification has been changed for it.
 * The south piece of a west sliver carries its own slot in the pair tag, not its partner's, because the north piece has no slot yet when the south piece is enqueued.
 * The ECO stage writes no GDS (``$eco/6_final.gds`` has no make target yet), and ``$eco/6_final.odb`` does not exist, so the frozen, goals and layout checks of the revision's configuration have nothing to run on. The ``except`` patterns have not been matched against the names that the frozen check prints.
 * The testbench checks the pair-tag slot of a folded piece only through the comparison with the model, because such a piece has no live partner that carries its slot.
