@@ -1,11 +1,12 @@
-.PHONY: cts groute route fix final gds routed-picture congestion congestion-probe signoff
+.PHONY: cts groute route fix close final gds routed-picture congestion congestion-probe signoff
 
 # clock tree, routing and the final database, each from the stage before
 $(eval $(call stage,4_1_cts,cts,$(FLOW_BUILD)/3_4_place))
 $(eval $(call stage,5_1_groute,groute,$(FLOW_BUILD)/4_1_cts))
 $(eval $(call stage,5_2_route,droute,$(FLOW_BUILD)/5_1_groute))
 $(eval $(call stage,5_3_fix,fix,$(FLOW_BUILD)/5_2_route))
-$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_3_fix))
+$(eval $(call stage,5_4_close,fix,$(FLOW_BUILD)/5_3_fix))
+$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_4_close))
 
 # The repair stage times the routed database on parasitics extracted in a
 # session of their own, because extraction rewrites the wires that it reads
@@ -22,6 +23,7 @@ $(FLOW_BUILD)/5_3_fix.odb: $(ROUTE_SPEFS)
 # at that count, in the repair stage's routing too
 STAGE_THREADS_5_2_route := 10
 STAGE_THREADS_5_3_fix := 10
+STAGE_THREADS_5_4_close := 10
 
 # the final database timed one mode at a time, as sign-off times it
 TIMING_MODES := func shift
@@ -34,6 +36,7 @@ cts: $(FLOW_BUILD)/4_1_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 fix: $(FLOW_BUILD)/5_3_fix.odb
+close: $(FLOW_BUILD)/5_4_close.odb
 final: $(FLOW_BUILD)/6_final.odb $(TIMING_LOGS)
 
 # overflow of the routing stage's global route by place and unit, and the same

@@ -1,5 +1,9 @@
 source flow/open.tcl
-read_db $build/5_2_route.odb
+
+# the first round repairs the routed database, the second the first round's
+set stage $::env(STAGE_NAME)
+set from [dict get {5_3_fix 5_2_route 5_4_close 5_3_fix} $stage]
+read_db $build/$from.odb
 source flow/repair.tcl
 
 # worst slack by corner and the electrical misses, before and after the repair
@@ -27,13 +31,13 @@ set_global_routing_layer_adjustment met4 0.1
 # timing script, so that the port budgets count from the routed mean arrival.
 estimate_parasitics -placement
 foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/5_2_route_$corner.spef
+  read_spef -corner $corner $build/${from}_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/shrew_sbc_flow.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/5_2_route_$corner.spef
+  read_spef -corner $corner $build/${from}_$corner.spef
 }
 report_closure before
 report_check_types -max_slew -max_capacitance -violators -max_count 5
@@ -50,14 +54,81 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# The repair estimates a net that it touches from its placement, which misses
+# the router's detours round the macros (a net of 542 um across ran 1,754 um),
+# so in the second round a net whose extracted slew or load is over its limit
+# gets a buffer first: beside a driver whose own pin is over, else halfway
+# between the driver (or the port) and the load that is over. Clock nets keep
+# their tree.
+if {$stage ne "5_3_fix"} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set over [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text]
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && $over eq ""} {
+    error "no pin read from the slew and load report"
+  }
+  set split {}
+  set buffered 0
+  foreach {line name} $over {
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $escaped]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]"]
+    }
+    if {$pin eq ""} {
+      if {[get_ports -quiet $name] ne "" || [get_ports -quiet $escaped] ne ""} continue
+      error "slew and load report names $name, which is not a pin"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK" || [lsearch -exact $split [$net getName]] >= 0} continue
+    lappend split [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] ok x0 y0
+    } elseif {[llength [$net getBTerms]] == 1} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      continue
+    }
+    set x $x0
+    set y $y0
+    if {[get_property $pin direction] eq "input"} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+    }
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name detour_buffer_$buffered -net_name detour_net_$buffered
+    incr buffered
+  }
+  puts "$buffered buffers on nets over their slew or load limit"
+}
+
+# The second round keeps the nets that it does not need: no buffer is removed
+# and no gate cloned, since either gives a new net whose detour the estimate
+# misses, and setup keeps a margin through the hold repair.
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+if {$stage eq "5_3_fix"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+  set hold_setup_margin 0.0
+} else {
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -match_cell_footprint -skip_buffer_removal -skip_gate_cloning
+  set hold_setup_margin 0.1
+}
 
 # The hold margin covers only the nets that the repair adds or changes, since
 # every other net keeps its extracted parasitics (doc/plan.rst, Derivation of
 # sizes and margins).
 set hold_margin 0.02
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -match_cell_footprint
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell on their own
 # load pin, up to three deep, where setup has room for it.
@@ -140,7 +211,7 @@ puts "$unrouted nets to route again"
 # Nets that the routing stage left with violations lose their wires too. In
 # the build of the macros on the met4 lines two nets stayed in 24 iterations
 # on paths across the calibration grid's obstruction (runs/pin_access.rst).
-set report [open $build/reports/5_2_route_drc.rpt]
+set report [open $build/reports/${from}_drc.rpt]
 set named [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
 close $report
 foreach name $named {
@@ -212,7 +283,7 @@ proc route_eco {args} {
   error "detailed routing stopped on pin access $attempt times"
 }
 
-set route_args [list -output_drc $build/reports/5_3_fix_drc.rpt -output_maze $build/reports/fix_maze.log \
+set route_args [list -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/reports/fix_maze.log \
   -or_seed 7 -verbose 1]
 route_eco {*}$route_args -droute_end_iter $iterations
 
@@ -231,7 +302,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     break
   }
 }
-check_antennas -report_file $build/reports/5_3_fix_antennas.log
+check_antennas -report_file $build/reports/${stage}_antennas.log
 
 if {![design_is_routed]} {
   error "nets are left unrouted"
@@ -240,7 +311,7 @@ if {![design_is_routed]} {
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_supplies
-write_db $build/5_3_fix.odb
+write_db $build/$stage.odb
 
 # The repaired database is timed on its own extraction, with the kit's cut
 # resistances set after it is written, as in the final stage.
@@ -251,10 +322,10 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
 foreach {corner deck} {slow max typical nom fast min} {
   extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$deck.calibre
-  write_spef $build/5_3_fix_$corner.spef
+  write_spef $build/${stage}_$corner.spef
 }
 foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/5_3_fix_$corner.spef
+  read_spef -corner $corner $build/${stage}_$corner.spef
 }
 report_closure after
 report_check_types -max_slew -max_capacitance -violators -max_count 5
