@@ -54,6 +54,13 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# the clock branches are trimmed on their routed arrivals ahead of the
+# second round's repair, which then times the trimmed tree
+if {$stage ne "5_3_fix"} {
+  source flow/clock_balance.tcl
+  report_closure balanced
+}
+
 # The repair estimates a net that it touches from its placement, which misses
 # the router's detours round the macros (a net of 542 um across ran 1,754 um),
 # so in the second round a net whose extracted slew or load is over its limit
