@@ -61,6 +61,11 @@ if {$stage ne "5_3_fix"} {
   report_closure balanced
 }
 
+# the tracker loop's gates are sized to its routed reserve (runs/loop_sizing.rst)
+if {$stage ne "5_3_fix"} {
+  source flow/loop_repair.tcl
+}
+
 # The repair estimates a net that it touches from its placement, which misses
 # the router's detours round the macros (a net of 542 um across ran 1,754 um),
 # so in the second round a net whose extracted slew or load is over its limit
