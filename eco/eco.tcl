@@ -1,6 +1,6 @@
 source flow/open.tcl
 set eco $::env(ECO_FLOW)
-read_db $::env(BASE_FLOW)/5_3_fix.odb
+read_db $::env(BASE_FLOW)/$::env(ECO_BASE_DB)
 source flow/repair.tcl
 
 set block [ord::get_db_block]
@@ -583,6 +583,33 @@ foreach {port first last spec offset scope allow} $outputs {
     incr moved $taken
   }
 }
+# The base's key, start and end multiplexers also take the east crossing
+# uninverted, from the inputs of the gate that drives the line select's root.
+# Those sinks take the delta's east line, or the multiplexers would mix the
+# two lines on a vertical seam with a sliver.
+set line_root [dict get $nets classifier_north_line_base]
+set root_driver {}
+foreach iterm [$line_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_driver [$iterm getInst]
+  }
+}
+if {![regexp {__nand2_} [[$root_driver getMaster] getName]]} {
+  error "the line select's root is driven by [[$root_driver getMaster] getName], not a nand2"
+}
+set line_ends {^u_front/(classified_(key|start|end)\[|u_tracker/)}
+set line_scope "^(?![regsub -all {[][\\.$^*+?(){}|]} [plain_name $root_driver] {\\&}]\$)u_front/(u_classifier|u_tracker)/"
+foreach pin {A B} {
+  set crossing [[$root_driver findITerm $pin] getNet]
+  incr moved [take_from $crossing [delta_net classifier_east_line] $line_scope $line_ends]
+  foreach iterm [$crossing getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $root_driver} continue
+    if {[lsearch -regexp [endpoints $iterm] $line_ends] >= 0} {
+      error "[plain_name [$iterm getInst]] still takes the base's east crossing"
+    }
+  }
+}
+
 # The line select is the root of the base's own key, start and end
 # multiplexers, so it must reach every bit of all three.
 set reached {}

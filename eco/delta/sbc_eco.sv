@@ -28,6 +28,7 @@ module sbc_eco (
   input  logic        classifier_cut_north_base,
   input  logic        classifier_north_line_base,
   output logic        classifier_north_line,
+  output logic        classifier_east_line,
   output logic        classifier_cut_east,
   output logic        classifier_cut_north,
 
@@ -119,6 +120,7 @@ module sbc_eco (
     .cut_north_base  (classifier_cut_north_base),
     .north_line_base (classifier_north_line_base),
     .north_line      (classifier_north_line),
+    .east_line       (classifier_east_line),
     .cut_east        (classifier_cut_east),
     .cut_north       (classifier_cut_north),
     .fold_east       (fold_east),

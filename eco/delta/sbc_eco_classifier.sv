@@ -15,6 +15,7 @@ module sbc_eco_classifier (
   input  logic        north_line_base,
 
   output logic        north_line,
+  output logic        east_line,
   output logic        cut_east,
   output logic        cut_north,
   output logic        fold_east,
@@ -124,8 +125,21 @@ module sbc_eco_classifier (
   end
 
   // The base's line select is low for a crossed east line. A vertical seam
-  // with a sliver gives way to the north line.
-  assign north_line = north_line_base || west_sliver || east_sliver;
+  // with a sliver gives way to the north line. The base's multiplexers also
+  // take the crossing uninverted, which gets the east line select.
+  sky130_fd_sc_hd__or3_1 u_north_line (
+    .A (north_line_base),
+    .B (west_sliver),
+    .C (east_sliver),
+    .X (north_line)
+  );
+
+  sky130_fd_sc_hd__nor3_1 u_east_line (
+    .A (north_line_base),
+    .B (west_sliver),
+    .C (east_sliver),
+    .Y (east_line)
+  );
 
   assign cut_east = cut_east_base && !west_sliver && !east_sliver;
   assign cut_north = cut_north_base && !south_sliver && !north_sliver;
