@@ -657,7 +657,9 @@ while {$sweep} {
 puts "[llength $removed] dead cells removed: $removed"
 
 # new cells start at the centre of the cells that they connect, taken over
-# three passes so that chains of new cells follow their neighbours
+# three passes so that chains of new cells follow their neighbours. A new
+# flop's clock leaf, scan enable and scan chain are left out, since they would
+# draw it towards the base register that it follows and away from its logic.
 set placed {}
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $added {
@@ -667,6 +669,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
@@ -694,6 +697,52 @@ global_connect
 # new cells that start inside the tracker's fence join its group, as the
 # flow's own repairs do, since the legalizer keeps every other cell out of it
 join_regions
+
+# New cells drive base fan-out that the base buffered for its own drivers, so
+# each new cell whose net breaks a slew or capacitance limit at placement
+# estimates takes the next drive strength of its function. Sizing adds no cell.
+read_constraints constraints/shrew_sbc_flow.sdc
+proc next_size {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> function size]} {
+    return ""
+  }
+  foreach larger {1 2 4 6 8 12 16} {
+    if {$larger <= $size} continue
+    set next [[ord::get_db] findMaster "${function}_$larger"]
+    if {$next ne "NULL"} {
+      return $next
+    }
+  }
+  return ""
+}
+set resized {}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set weak {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $new_cells [$inst getName]]} {
+        dict set weak [$inst getName] $inst
+      }
+    }
+  }
+  set changed 0
+  dict for {name inst} $weak {
+    set next [next_size [[$inst getMaster] getName]]
+    if {$next eq ""} continue
+    $inst swapMaster $next
+    dict set resized $name [$next getName]
+    incr changed
+  }
+  puts "sizing round $round: [dict size $weak] new drivers over a limit, $changed resized"
+  if {$changed == 0} break
+}
+puts "[dict size $resized] new cells resized"
+tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+puts "[llength [regexp -all -inline {\(VIOLATED\)} $text]] pins over a slew or capacitance limit at placement estimates"
 
 # only the new cells move: every other placed cell is locked while they are
 # legalized
