@@ -16,7 +16,7 @@ $(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/open.tcl $(V
 	@mkdir -p $(FLOW_BUILD)/logs
 	openroad -threads $(THREADS) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/logs/5_2_extract.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/5_2_extract.log; exit 1; }
 $(FLOW_BUILD)/5_3_fix.odb: $(ROUTE_SPEFS)
-$(FLOW_BUILD)/5_4_close.sha: flow/clock_balance.tcl flow/loop_repair.tcl
+$(FLOW_BUILD)/5_4_close.sha: flow/close.tcl flow/clock_balance.tcl flow/loop_repair.tcl
 
 # detailed routing is most of the build's time and scales with threads, so
 # it runs at 10 of the machine's 15 cores whatever THREADS is, which leaves

@@ -2,7 +2,7 @@
 # change. The guard covers the nets of the resized cells, which are timed on
 # estimates until they are routed and extracted again.
 set loop_reserve 1.0
-set loop_guard 0.1
+set loop_guard 0.25
 set loop_target [expr {$loop_reserve + $loop_guard}]
 
 # loop registers

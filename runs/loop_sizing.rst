@@ -88,7 +88,7 @@ sourced in a stage that has read the database, its SPEFs and the flow
 constraints with propagated clocks, and the stage then places and routes the
 changed cells as the repair stage does. Each step takes the worst loop path
 and upsizes the one gate on it whose next drive strength gains most at that
-path's endpoint, until the loop has 1.1 ns on estimates. Registers keep their
+path's endpoint, until the loop has 1 ns and a guard on estimates. Registers keep their
 size. The nets of the changed cells are estimated at 0.23 fF/um while the
 repair runs, between the extracted capacitance per routed length and per
 half-perimeter, and the platform's setting is restored afterwards.
@@ -186,12 +186,20 @@ ns.
 Open points
 -----------
 
-The extraction took back 0.12 ns of the 1.140 ns that the sizing reached on
+In the first trial (guard 0.1 ns) the extraction took back 0.12 ns of the 1.140 ns that the sizing reached on
 its estimates, more than the guard of 0.1 ns, and the trial kept only 20 ps
 above the reserve. Where the 0.12 ns went was not traced. Each trial revert
 of ``replace_cell`` also puts the estimate on the nets of the cell that was
 tried, so nets that end routed as before are timed on estimates during the
 sizing.
+
+A second trial with a guard of 0.25 ns resized a seventh gate
+(``_17589_``, nor2_4 to nor2_8), reached 1.318 ns on estimates and routed its
+18 nets clean in five passes (``157 41 23 9 0``). After the same two antenna rounds (2 nets left) the stage's extraction
+gave the loop 1.093 ns, with setup at ss at -0.502 ns, hold at ff at -0.003
+ns and 79 slew misses. The extraction took back 0.225 ns here. The file now
+uses this guard. check-targets was not run on the second trial's database,
+but in the first trial the stage's figure and check-targets' agreed.
 
 The trial stopped at the repair stage's database. The final stage (fill and
 its extraction) and sign-off were not run on it, and the flow does not yet
