@@ -11,11 +11,10 @@ source flow/loop_repair.tcl
 # so the nets that this round touches are estimated at 0.23 fF/um.
 set_wire_rc -signal -resistance 8.929e-4 -capacitance 2.3e-4
 
-# The repair estimates a net that it touches from its placement, which misses
-# the router's detours round the macros (a net of 542 um across ran 1,754 um),
-# so a net whose extracted slew or load is over its limit gets a buffer
-# first: beside a driver whose own pin is over, else halfway between the
-# driver (or the port) and the load that is over. Clock nets keep their tree.
+# A driver whose own pin is over its slew or load limit in the extraction gets
+# a buf_8 beside it, which takes the net's load, since the repair estimates
+# the net from its placement and would find it within the limit (a macro
+# output at 29.9 fF for 27.6 drove 113 um of wire). Clock nets keep their tree.
 tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
 set over [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text]
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && $over eq ""} {
@@ -33,38 +32,25 @@ foreach {line name} $over {
     if {[get_ports -quiet $name] ne "" || [get_ports -quiet $escaped] ne ""} continue
     error "slew and load report names $name, which is not a pin"
   }
+  if {[get_property $pin direction] ne "output"} continue
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[$net getSigType] eq "CLOCK" || [lsearch -exact $split [$net getName]] >= 0} continue
   lappend split [$net getName]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver ne ""} {
-    lassign [$driver getAvgXY] ok x0 y0
-  } elseif {[llength [$net getBTerms]] == 1} {
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-  } else {
-    continue
-  }
-  set x $x0
-  set y $y0
-  if {[get_property $pin direction] eq "input"} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
   set units [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects $pin] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name detour_buffer_$buffered -net_name detour_net_$buffered
+    -buffer_name driver_buffer_$buffered -net_name driver_net_$buffered
   incr buffered
 }
-puts "$buffered buffers on nets over their slew or load limit"
+puts "$buffered buffers beside drivers over their slew or load limit"
+
+# The round routes a few hundred nets, so detailed routing and the antenna
+# rounds run up to 32 iterations, where the first round stops at eight
+# iterations over the first global route's overflow. With eight, the routing
+# after an access retry (DRT-1231) stopped at 17 shorts.
+set ::env(ROUTE_ITERATIONS) 32
+set ::env(ANTENNA_ROUTE_ITERATIONS) 32
 
 # No buffer is removed and no gate cloned, since either gives a new net whose
 # detour the estimate misses, and setup keeps a margin through the hold repair.
