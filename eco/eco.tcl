@@ -296,9 +296,10 @@ proc sinks {net} {
   return $found
 }
 
-# registers, macros and the module outputs named here end a fan-out
+# registers, macros and the module outputs named here end a fan-out; with
+# through set, a module output is passed and the fan-out ends at registers
 set boundary {^(u_front/(classified|split)_|lane_record)}
-proc endpoints {iterm} {
+proc endpoints {iterm {through 0}} {
   global boundary
   set ends {}
   set todo [list $iterm]
@@ -318,7 +319,7 @@ proc endpoints {iterm} {
       set net [$output getNet]
       if {[regexp $boundary [plain_name $net]]} {
         dict set ends [plain_name $net] 1
-        continue
+        if {!$through} continue
       }
       if {[llength [$net getBTerms]]} {
         dict set ends port 1
@@ -403,6 +404,24 @@ proc take_from {net new_net scope allow} {
       $iterm disconnect
       $iterm connect $new_net
       incr taken
+      # The tree can drive a module output that its own module also reads.
+      # Such a sink that serves none of the ends given goes back to the base
+      # net: the classifier's cut flag reads the key's line bit, and on the
+      # delta's line it would never be set on a vertical seam with a sliver.
+      set module [file dirname [plain_name $inst]]
+      foreach sink [sinks [[$inst findITerm X] getNet]] {
+        if {[file dirname [plain_name [$sink getInst]]] ne $module} continue
+        set sink_ends [endpoints $sink]
+        set sink_inside [llength [lsearch -all -regexp $sink_ends $allow]]
+        if {$sink_inside == [llength $sink_ends]} continue
+        if {$sink_inside > 0} {
+          error "[plain_name [$sink getInst]] behind [plain_name $inst] reaches both sides"
+        }
+        dict set touched [[$sink getNet] getName] 1
+        $sink disconnect
+        $sink connect $net
+        puts "[plain_name [$sink getInst]] stays on [plain_name $net]"
+      }
     } else {
       incr taken [take_from [[$inst findITerm X] getNet] $new_net $scope $allow]
     }
@@ -622,6 +641,18 @@ foreach {name width} {key 6 start 16 end 16} {
   for {set bit 0} {$bit < $width} {incr bit} {
     if {![dict exists $reached "u_front/classified_$name\[$bit\]"]} {
       error "the line select does not reach u_front/classified_$name\[$bit\]"
+    }
+  }
+}
+
+# Past the module outputs, both lines may reach only the key, the start, the
+# end and the tracker.
+foreach line {classifier_north_line classifier_east_line} {
+  foreach iterm [sinks [delta_net $line]] {
+    foreach end [endpoints $iterm 1] {
+      if {![regexp $line_ends $end]} {
+        error "$line reaches $end through [plain_name [$iterm getInst]]"
+      }
     }
   }
 }
