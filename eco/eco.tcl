@@ -88,7 +88,10 @@ proc base_net {spec} {
 }
 
 # delta ports on the base: port, first bit, last bit, base net of each bit
-# (%d is the bit plus the offset), offset
+# (%d is the bit plus the offset), offset. The base classifier's y + h has no
+# stable name, so its bits are taken at the cells of the end multiplexer's y
+# half (bit 8 from the north crossing), which hold for the synthesis of the
+# base RTL.
 set inputs {
   registers_apb_clk 0 0 {pin u_apb/settings_payload\[37\]$_DFFE_PN0P_ CLK} 0
   registers_apb_rst_n 0 0 {pin u_apb/settings_payload\[37\]$_DFFE_PN0P_ RESET_B} 0
@@ -107,7 +110,18 @@ set inputs {
   registers_commit 0 0 {net u_link/settings_commit} 0
   classifier_x 0 11 {net u_front/classified_data\[%d\]} 0
   classifier_y 0 11 {net u_front/classified_data\[%d\]} 16
-  classifier_h 0 11 {net u_front/classified_data\[%d\]} 44
+  classifier_y_end 0 0 {pin u_front/u_classifier/_2800_ X} 0
+  classifier_y_end 1 1 {pin u_front/u_classifier/_2797_ Y} 0
+  classifier_y_end 2 2 {pin u_front/u_classifier/_2790_ X} 0
+  classifier_y_end 3 3 {pin u_front/u_classifier/_2786_ X} 0
+  classifier_y_end 4 4 {pin u_front/u_classifier/_2782_ X} 0
+  classifier_y_end 5 5 {pin u_front/u_classifier/_2778_ Y} 0
+  classifier_y_end 6 6 {pin u_front/u_classifier/_2774_ X} 0
+  classifier_y_end 7 7 {pin u_front/u_classifier/_2769_ X} 0
+  classifier_y_end 8 8 {pin u_front/u_classifier/_4739_ X} 0
+  classifier_y_end 9 9 {pin u_front/u_classifier/_2762_ Y} 0
+  classifier_y_end 10 10 {pin u_front/u_classifier/_2752_ Y} 0
+  classifier_y_end_n 11 11 {pin u_front/u_classifier/_2728_ Y} 0
   classifier_x_end 0 11 {net u_front/classified_north_end\[%d\]} 0
   classifier_east_edge 0 11 {net u_front/classified_east_edge\[%d\]} 0
   classifier_north_edge 0 11 {net u_front/classified_north_edge\[%d\]} 0

@@ -18,7 +18,8 @@ module sbc_eco (
 
   input  logic [11:0] classifier_x,
   input  logic [11:0] classifier_y,
-  input  logic [11:0] classifier_h,
+  input  logic [10:0] classifier_y_end,
+  input  logic [11:11] classifier_y_end_n,
   input  logic [11:0] classifier_x_end,
   input  logic [11:0] classifier_east_edge,
   input  logic [11:0] classifier_north_edge,
@@ -108,7 +109,8 @@ module sbc_eco (
   sbc_eco_classifier u_classifier (
     .x               (classifier_x),
     .y               (classifier_y),
-    .h               (classifier_h),
+    .y_end           (classifier_y_end),
+    .y_end_n_11      (classifier_y_end_n[11]),
     .x_end           (classifier_x_end),
     .east_edge       (classifier_east_edge),
     .north_edge      (classifier_north_edge),

@@ -1,7 +1,8 @@
 module sbc_eco_classifier (
   input  logic [11:0] x,
   input  logic [11:0] y,
-  input  logic [11:0] h,
+  input  logic [10:0] y_end,
+  input  logic        y_end_n_11,
   input  logic [11:0] x_end,
   input  logic [11:0] east_edge,
   input  logic [11:0] north_edge,
@@ -21,34 +22,6 @@ module sbc_eco_classifier (
   output logic        fold_east,
   output logic        fold_north
 );
-
-  // y + h, low 12 bits
-  logic [11:0] y_end;
-  logic [11:1] carry;
-
-  sky130_fd_sc_hd__ha_1 u_sum_low (
-    .A    (y[0]),
-    .B    (h[0]),
-    .COUT (carry[1]),
-    .SUM  (y_end[0])
-  );
-
-  for (genvar i = 1; i < 11; i++) begin : g_sum
-    sky130_fd_sc_hd__fa_1 u_sum (
-      .A    (y[i]),
-      .B    (h[i]),
-      .CIN  (carry[i]),
-      .COUT (carry[i + 1]),
-      .SUM  (y_end[i])
-    );
-  end
-
-  sky130_fd_sc_hd__xor3_1 u_sum_high (
-    .A (y[11]),
-    .B (h[11]),
-    .C (carry[11]),
-    .X (y_end[11])
-  );
 
   // width tests on each side of both lines
   logic [3:1] east_edge_n;
@@ -93,8 +66,9 @@ module sbc_eco_classifier (
     .sliver     (south_sliver)
   );
 
-  sbc_eco_far_test u_north (
-    .finish      (y_end),
+  // The base forms y + h for its own end multiplexer, bit 11 only inverted.
+  sbc_eco_far_test #(.FINISH_TOP_INVERTED(1'b1)) u_north (
+    .finish      ({y_end_n_11, y_end}),
     .boundary    (north_edge),
     .boundary_n  (north_edge_n),
     .threshold_n (threshold_n),

@@ -1,4 +1,6 @@
-module sbc_eco_far_test (
+module sbc_eco_far_test #(
+  parameter bit FINISH_TOP_INVERTED = 1'b0
+) (
   input  logic [11:0] finish,
   input  logic [11:0] boundary,
   input  logic [3:1]  boundary_n,
@@ -33,12 +35,29 @@ module sbc_eco_far_test (
     .X (miss[4])
   );
 
-  for (genvar i = 5; i < 12; i++) begin : g_high
+  for (genvar i = 5; i < 11; i++) begin : g_high
     sky130_fd_sc_hd__xnor3_1 u_miss (
       .A (finish[i]),
       .B (boundary[i]),
       .C (finish[i - 1] || !boundary[i - 1]),
       .X (miss[i])
+    );
+  end
+
+  // an inverted top bit of finish takes the parity cell of the other sense
+  if (FINISH_TOP_INVERTED) begin : g_top_inverted
+    sky130_fd_sc_hd__xor3_1 u_miss (
+      .A (finish[11]),
+      .B (boundary[11]),
+      .C (finish[10] || !boundary[10]),
+      .X (miss[11])
+    );
+  end else begin : g_top
+    sky130_fd_sc_hd__xnor3_1 u_miss (
+      .A (finish[11]),
+      .B (boundary[11]),
+      .C (finish[10] || !boundary[10]),
+      .X (miss[11])
     );
   end
 
