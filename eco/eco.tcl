@@ -88,7 +88,10 @@ proc base_net {spec} {
 }
 
 # delta ports on the base: port, first bit, last bit, base net of each bit
-# (%d is the bit plus the offset), offset
+# (%d is the bit plus the offset), offset. The base classifier's y + h has no
+# stable name, so its bits are taken at the cells of the end multiplexer's y
+# half (bit 8 from the north crossing), which hold for the synthesis of the
+# base RTL.
 set inputs {
   registers_apb_clk 0 0 {pin u_apb/settings_payload\[37\]$_DFFE_PN0P_ CLK} 0
   registers_apb_rst_n 0 0 {pin u_apb/settings_payload\[37\]$_DFFE_PN0P_ RESET_B} 0
@@ -107,7 +110,18 @@ set inputs {
   registers_commit 0 0 {net u_link/settings_commit} 0
   classifier_x 0 11 {net u_front/classified_data\[%d\]} 0
   classifier_y 0 11 {net u_front/classified_data\[%d\]} 16
-  classifier_h 0 11 {net u_front/classified_data\[%d\]} 44
+  classifier_y_end 0 0 {pin u_front/u_classifier/_2800_ X} 0
+  classifier_y_end 1 1 {pin u_front/u_classifier/_2797_ Y} 0
+  classifier_y_end 2 2 {pin u_front/u_classifier/_2790_ X} 0
+  classifier_y_end 3 3 {pin u_front/u_classifier/_2786_ X} 0
+  classifier_y_end 4 4 {pin u_front/u_classifier/_2782_ X} 0
+  classifier_y_end 5 5 {pin u_front/u_classifier/_2778_ Y} 0
+  classifier_y_end 6 6 {pin u_front/u_classifier/_2774_ X} 0
+  classifier_y_end 7 7 {pin u_front/u_classifier/_2769_ X} 0
+  classifier_y_end 8 8 {pin u_front/u_classifier/_4739_ X} 0
+  classifier_y_end 9 9 {pin u_front/u_classifier/_2762_ Y} 0
+  classifier_y_end 10 10 {pin u_front/u_classifier/_2752_ Y} 0
+  classifier_y_end_n 11 11 {pin u_front/u_classifier/_2728_ Y} 0
   classifier_x_end 0 11 {net u_front/classified_north_end\[%d\]} 0
   classifier_east_edge 0 11 {net u_front/classified_east_edge\[%d\]} 0
   classifier_north_edge 0 11 {net u_front/classified_north_edge\[%d\]} 0
@@ -296,9 +310,10 @@ proc sinks {net} {
   return $found
 }
 
-# registers, macros and the module outputs named here end a fan-out
+# registers, macros and the module outputs named here end a fan-out; with
+# through set, a module output is passed and the fan-out ends at registers
 set boundary {^(u_front/(classified|split)_|lane_record)}
-proc endpoints {iterm} {
+proc endpoints {iterm {through 0}} {
   global boundary
   set ends {}
   set todo [list $iterm]
@@ -318,7 +333,7 @@ proc endpoints {iterm} {
       set net [$output getNet]
       if {[regexp $boundary [plain_name $net]]} {
         dict set ends [plain_name $net] 1
-        continue
+        if {!$through} continue
       }
       if {[llength [$net getBTerms]]} {
         dict set ends port 1
@@ -403,6 +418,24 @@ proc take_from {net new_net scope allow} {
       $iterm disconnect
       $iterm connect $new_net
       incr taken
+      # The tree can drive a module output that its own module also reads.
+      # Such a sink that serves none of the ends given goes back to the base
+      # net: the classifier's cut flag reads the key's line bit, and on the
+      # delta's line it would never be set on a vertical seam with a sliver.
+      set module [file dirname [plain_name $inst]]
+      foreach sink [sinks [[$inst findITerm X] getNet]] {
+        if {[file dirname [plain_name [$sink getInst]]] ne $module} continue
+        set sink_ends [endpoints $sink]
+        set sink_inside [llength [lsearch -all -regexp $sink_ends $allow]]
+        if {$sink_inside == [llength $sink_ends]} continue
+        if {$sink_inside > 0} {
+          error "[plain_name [$sink getInst]] behind [plain_name $inst] reaches both sides"
+        }
+        dict set touched [[$sink getNet] getName] 1
+        $sink disconnect
+        $sink connect $net
+        puts "[plain_name [$sink getInst]] stays on [plain_name $net]"
+      }
     } else {
       incr taken [take_from [[$inst findITerm X] getNet] $new_net $scope $allow]
     }
@@ -622,6 +655,18 @@ foreach {name width} {key 6 start 16 end 16} {
   for {set bit 0} {$bit < $width} {incr bit} {
     if {![dict exists $reached "u_front/classified_$name\[$bit\]"]} {
       error "the line select does not reach u_front/classified_$name\[$bit\]"
+    }
+  }
+}
+
+# Past the module outputs, both lines may reach only the key, the start, the
+# end and the tracker.
+foreach line {classifier_north_line classifier_east_line} {
+  foreach iterm [sinks [delta_net $line]] {
+    foreach end [endpoints $iterm 1] {
+      if {![regexp $line_ends $end]} {
+        error "$line reaches $end through [plain_name [$iterm getInst]]"
+      }
     }
   }
 }
