@@ -203,18 +203,7 @@ routed, while the net ahead of the head is the long routed one. The script
 re-reads the constraints at its end, so the port budgets follow the trimmed
 tree.
 
-The step runs on the repaired database with its own SPEFs, in the stage
-5_4_balance (``flow/balance.tcl``, ``make balance``), which then routes the
-touched nets and extracts again, as the trial below did. Sourced in the repair
-stage before its repair, it trims on the routed database's extraction, and
-that stage's repair and routing then move each sink by -0.087 to +0.130 ns at
-ss and -0.039 to +0.044 ns at ff (e5f8e19 build), about as much as the
-margins. Run there on the routed database of e5f8e19 without routing, it
-removed three balance buffers and added 20, and its own report gave a spread
-of 0.490 ns at ss and 0.170 ns at ff before the repair stage's changes, with
-setup at ss going from -0.676 to -0.917 ns before repair. The final stage
-still reads the repair stage's database, because reading the balance stage's
-instead also changes the base that the sliver-merge change starts from.
+The step runs at the start of the second repair round (5_4_close, ``flow/close.tcl``), on the first round's database and its own SPEFs, ahead of that round's repair, so that the repair times the trimmed tree. Sourced in the first round instead, on the routed database of e5f8e19 without routing, it removed three balance buffers and added 20, and its own report gave a spread of 0.490 ns at ss and 0.170 ns at ff, but the first round's repair and routing then move each sink by -0.087 to +0.130 ns at ss and -0.039 to +0.044 ns at ff (e5f8e19 build), about as much as the margins. The second round changes far fewer nets.
 
 Trial
 -----
@@ -290,13 +279,7 @@ TARGET_SPEF pointing at them)::
      - 63,932
      - 63,956
 
-The stage script was then run the same way on a fresh copy (``openroad
--threads 4 -no_init -exit flow/balance.tcl``, not through make, whose hashes
-would have rebuilt the earlier stages in that build folder). It made the same
-edits, the router again ended with no violations and 22 antenna nets, and
-``make check-targets`` on its database read the same four figures. Its own
-latency report at the end still carried the constraints' derates (5.671 and
-4.710 ns at ss), so the stage now takes them off before that report.
+A stage script of the step alone (not committed) was then run the same way on a fresh copy. It made the same edits, the router again ended with no violations and 22 antenna nets, and ``make check-targets`` on its database read the same four figures.
 
 The branches that were not touched moved by at most 5 ps. The two trimmed
 branches came 0.44 and 0.26 ns earlier at ss, more than one buffer step,
@@ -310,11 +293,20 @@ constraints' derates, without repair after the change. The worst setup path
 moved to ``u_front/u_router/skid_far_word[5]`` (-0.570 ns), where the router's
 skid registers read -0.390 ns at worst before.
 
+In the flow
+-----------
+
+In the build of commit 854d626 the second repair round made the same trim (2 removed, 26 added). ``make check-targets`` on that round's database, and on the final database of the same build, read::
+
+   FAIL core_clk_insertion_ss_ns 5.541 <=5.5 (earliest 4.971, extracted parasitics)
+   FAIL core_clk_skew_ss_ns 0.570 <=0.5 (extracted parasitics)
+   PASS core_clk_insertion_ff_ns 2.017 <=2.2 (earliest 1.813, extracted parasitics)
+   FAIL core_clk_skew_ff_ns 0.204 <=0.2 (extracted parasitics)
+
+The round's own repair and routing (166 cells added, 227 resized, 796 nets routed again and two antenna rounds) moved the sinks after the trim by more than the margins of 0.1 ns at ss and 0.04 ns at ff. An earlier build of the round, which put halfway buffers on long nets and left 17 shorts, read 5.399 and 0.431 ns at ss and 1.966 and 0.157 ns at ff on its own database, so the figures depend on the routing that follows the trim (runs/second_repair_round.rst). The trim on its own, at the end of the round after its routing, was not tried.
+
 Not checked
 -----------
 
-No full build with the balance stage was run, and neither the final stage nor
-sign-off has read its database. Sign-off was not run on the trial, so its setup and hold after a repair, port-register skew, slew, DRC,
-LVS and antenna verdicts are unknown, as is the cause of the larger setup miss
-at the router skid registers. Clock power with 24 more buffers and the clock
+Sign-off was not run on the trial itself. The build of 854d626 ran it with the step in the second repair round (runs/second_repair_round.rst), where port-register skew, clock slew, DRC, LVS and hold pass. The cause of the larger setup miss at the router skid registers in the trial was not traced. Clock power with 24 more buffers and the clock
 slew after the change were not measured.

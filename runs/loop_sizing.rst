@@ -202,9 +202,12 @@ uses this guard. check-targets was not run on the second trial's database,
 but in the first trial the stage's figure and check-targets' agreed.
 
 The trial stopped at the repair stage's database. The final stage (fill and
-its extraction) and sign-off were not run on it, and the flow does not yet
-source flow/loop_repair.tcl, so a build of the branch still gives the loop
-0.044 ns. The sliver-merge revision was not run on the trial's database. The
+its extraction) and sign-off were not run on it. The second repair round
+(``flow/close.tcl``) now sources flow/loop_repair.tcl after its clock trim. In the
+build of commit 854d626 it resized the same seven gates, and ``make
+check-targets`` on the final database read 1.151 ns (worst
+``entry_valid[8]`` to ``entry_age[12][4]``), after the round's own repair
+and routing (runs/second_repair_round.rst). The sliver-merge revision was not run on the trial's database. The
 figure of 1.579 ns for the clock tree stage was not reproduced: timed with
 check-targets' settings on 4_1_cts of the same build, the loop had 1.241 ns
 (worst ``entry_end[31][13]``) and the path above 1.249 ns. check-targets

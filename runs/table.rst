@@ -388,6 +388,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 251 after ten iterations of the stage
      - none in sign-off's routing, DRC and LVS checks; 22 antenna nets
      - 756,902 in sign-off
+   * - second repair round with clock trim, loop sizing and driver buffers, commit 854d626 (runs/second_repair_round.rst)
+     - 52,144 cells, 32 entries
+     - make signoff
+     - -0.380 extracted, sign-off
+     - -9.72 extracted, sign-off
+     - +0.009 at ff, sign-off
+     - 251 after ten iterations of the stage
+     - none in sign-off's routing, DRC and LVS checks; 3 antenna nets
+     - 760,512 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
