@@ -352,7 +352,7 @@ Revisions
      - none
      - none
 
-The sliver-merge revision exists as a specification and an RTL patch (eco/). Its patch adds about 600 cells to the modules that it touches, against the 250 that the change may add or move, and the ECO stage on the database is not written, so it has no database and no views. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
+The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 237 cells to the base of commit e5f8e19 and moves none, against the 250 that the change may add or move, but its database fails its own sign-off (setup, slew, capacitance and antenna on its own cells), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
 
 Status
 ======
@@ -367,6 +367,8 @@ The views describe a database that fails sign-off. The open items, each with its
 * clocks: core_clk skew 0.912 ns and insertion 5.677 ns at ss against 0.5 and 5.5, skew 0.312 ns at ff against 0.2, and clock slew on 4 pins;
 * electrical: slew on 145 pins at ss and the calibration grid's dout1 load;
 * the project's targets: tracker loop slack 0.637 ns against its 1 ns reserve, and the IR share above.
+
+The build of commit 854d626 has since closed routing, DRC, LVS, hold, the calibration grid's load and the tracker loop's reserve. Its open items are setup at ss (-0.380 ns), slew on 75 pins at ss, 3 antenna nets, and core_clk insertion (5.541 ns at ss) and skew (0.570 ns at ss, 0.204 ns at ff), each in signoff/pending. ``make views`` wrote its views and passed its checks (runs/handoff_views.rst), but the figures in these notes were not measured again on them.
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 
