@@ -701,32 +701,47 @@ while {$sweep} {
 }
 puts "[llength $removed] dead cells removed: $removed"
 
-# new cells start at the centre of the cells that they connect, taken over
-# three passes so that chains of new cells follow their neighbours. A new
-# flop's clock leaf, scan enable and scan chain are left out, since they would
-# draw it towards the base register that it follows and away from its logic.
+# New cells start at the centre of the cells that they connect, taken over
+# three passes so that chains of new cells follow their neighbours. An input
+# counts only its driver, so a wide base net (an edge register, a select) does
+# not draw the cell towards its other sinks. A new flop's clock, enable, reset
+# and scan pins are left out, since those nets span the whole unit. A new
+# register launches early in the cycle and can drive the long wire, so the
+# logic between base nets is placed by those nets, and new registers count
+# only for a cell that has nothing else.
+proc is_flop {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
 set placed {}
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $added {
-    set x 0
-    set y 0
-    set n 0
+    set flop [is_flop $inst]
+    set near {}
+    set early {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
+      if {[[$iterm getMTerm] getName] in {CLK SCE SCD DE RESET_B SET_B}} continue
+      set input [$iterm isInputSignal]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[dict exists $new_cells [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} continue
-        lassign [$neighbour getLocation] nx ny
-        incr x $nx
-        incr y $ny
-        incr n
+        if {$neighbour eq $inst || ($input && ![$other isOutputSignal]) || [[$other getMTerm] getName] eq "SCD"} continue
+        set new [dict exists $new_cells [$neighbour getName]]
+        if {$new && ![dict exists $placed [$neighbour getName]]} continue
+        if {!$flop && $new && [is_flop $neighbour]} {
+          lappend early [$neighbour getLocation]
+        } else {
+          lappend near [$neighbour getLocation]
+        }
       }
     }
-    if {$n} {
-      $inst setLocation [expr {$x / $n}] [expr {$y / $n}]
+    if {![llength $near]} {
+      set near $early
+    }
+    if {[llength $near]} {
+      set x [tcl::mathop::+ {*}[lmap point $near {lindex $point 0}]]
+      set y [tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]]
+      $inst setLocation [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]
       dict set placed [$inst getName] 1
     }
   }
