@@ -75,6 +75,31 @@ module sbc_eco_far_test #(
     );
   end
 
-  assign sliver = !above[4] && miss == '0;
+  // Bit 4 and the comparison wait for the low nibble's carry, so they join at
+  // the final gate.
+  logic [1:0] miss_any;
+
+  sky130_fd_sc_hd__or4_1 u_miss_low_any (
+    .A (miss[5]),
+    .B (miss[6]),
+    .C (miss[7]),
+    .D (miss[8]),
+    .X (miss_any[0])
+  );
+
+  sky130_fd_sc_hd__or3_1 u_miss_high_any (
+    .A (miss[9]),
+    .B (miss[10]),
+    .C (miss[11]),
+    .X (miss_any[1])
+  );
+
+  sky130_fd_sc_hd__nor4_1 u_sliver (
+    .A (miss_any[0]),
+    .B (miss_any[1]),
+    .C (miss[4]),
+    .D (above[4]),
+    .Y (sliver)
+  );
 
 endmodule

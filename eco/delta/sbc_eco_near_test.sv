@@ -25,13 +25,14 @@ module sbc_eco_near_test (
 
   // Bits 11:4 of the difference are zero exactly when every bit agrees with
   // the carry that a zero below it would give, so no carry chain is built.
-  logic [11:4] miss;
+  logic [11:5] miss;
+  logic        agree_low;
 
-  sky130_fd_sc_hd__xor3_1 u_miss_low (
+  sky130_fd_sc_hd__xnor3_1 u_agree_low (
     .A (boundary[4]),
     .B (start[4]),
     .C (borrow[4]),
-    .X (miss[4])
+    .X (agree_low)
   );
 
   for (genvar i = 5; i < 12; i++) begin : g_high
@@ -57,6 +58,31 @@ module sbc_eco_near_test (
     );
   end
 
-  assign sliver = below[4] && miss == '0;
+  // Bit 4 and the comparison wait for the low nibble's borrow, so they join at
+  // the final gate.
+  logic [1:0] agree;
+
+  sky130_fd_sc_hd__nor4_1 u_agree_middle (
+    .A (miss[5]),
+    .B (miss[6]),
+    .C (miss[7]),
+    .D (miss[8]),
+    .Y (agree[0])
+  );
+
+  sky130_fd_sc_hd__nor3_1 u_agree_high (
+    .A (miss[9]),
+    .B (miss[10]),
+    .C (miss[11]),
+    .Y (agree[1])
+  );
+
+  sky130_fd_sc_hd__and4_1 u_sliver (
+    .A (agree[0]),
+    .B (agree[1]),
+    .C (agree_low),
+    .D (below[4]),
+    .X (sliver)
+  );
 
 endmodule
