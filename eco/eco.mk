@@ -92,7 +92,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_4_close.odb flow/final.tcl
 # cells added, removed, resized and moved against the base database
 $(ECO_FLOW)/cell_count.rpt: $(ECO_FLOW)/5_4_close.odb eco/count.tcl
 	COUNT_BASE=$(BASE_FLOW)/$(ECO_BASE_DB) COUNT_ECO=$< COUNT_REPORT=$@ \
-	  openroad -no_init -exit eco/count.tcl | grep -E '^(added|removed|resized|moved|cells)'
+	  openroad -threads $(THREADS) -no_init -exit eco/count.tcl | grep -E '^(added|removed|resized|moved|cells)'
 
 eco-db: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/cell_count.rpt
 
