@@ -1,4 +1,4 @@
-.PHONY: cts groute route fix close final gds routed-picture congestion congestion-probe signoff
+.PHONY: cts groute route fix close size final gds routed-picture congestion congestion-probe signoff
 
 # clock tree, routing and the final database, each from the stage before
 $(eval $(call stage,4_1_cts,cts,$(FLOW_BUILD)/3_4_place))
@@ -6,7 +6,8 @@ $(eval $(call stage,5_1_groute,groute,$(FLOW_BUILD)/4_1_cts))
 $(eval $(call stage,5_2_route,droute,$(FLOW_BUILD)/5_1_groute))
 $(eval $(call stage,5_3_fix,fix,$(FLOW_BUILD)/5_2_route))
 $(eval $(call stage,5_4_close,fix,$(FLOW_BUILD)/5_3_fix))
-$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_4_close))
+$(eval $(call stage,5_5_size,fix,$(FLOW_BUILD)/5_4_close))
+$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_5_size))
 
 # The repair stage times the routed database on parasitics extracted in a
 # session of their own, because extraction rewrites the wires that it reads
@@ -17,6 +18,7 @@ $(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/open.tcl $(V
 	openroad -threads $(THREADS) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/logs/5_2_extract.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/5_2_extract.log; exit 1; }
 $(FLOW_BUILD)/5_3_fix.odb: $(ROUTE_SPEFS)
 $(FLOW_BUILD)/5_4_close.sha: flow/close.tcl flow/clock_balance.tcl flow/loop_repair.tcl
+$(FLOW_BUILD)/5_5_size.sha: flow/size.tcl
 
 # detailed routing is most of the build's time and scales with threads, so
 # it runs at 10 of the machine's 15 cores whatever THREADS is, which leaves
@@ -25,6 +27,7 @@ $(FLOW_BUILD)/5_4_close.sha: flow/close.tcl flow/clock_balance.tcl flow/loop_rep
 STAGE_THREADS_5_2_route := 10
 STAGE_THREADS_5_3_fix := 10
 STAGE_THREADS_5_4_close := 10
+STAGE_THREADS_5_5_size := 10
 
 # the final database timed one mode at a time, as sign-off times it
 TIMING_MODES := func shift
@@ -38,6 +41,7 @@ groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 fix: $(FLOW_BUILD)/5_3_fix.odb
 close: $(FLOW_BUILD)/5_4_close.odb
+size: $(FLOW_BUILD)/5_5_size.odb
 final: $(FLOW_BUILD)/6_final.odb $(TIMING_LOGS)
 
 # overflow of the routing stage's global route by place and unit, and the same

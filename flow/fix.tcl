@@ -1,8 +1,8 @@
 source flow/open.tcl
 
-# the first round repairs the routed database, the second the first round's
+# each round repairs the database of the one before
 set stage $::env(STAGE_NAME)
-set from [dict get {5_3_fix 5_2_route 5_4_close 5_3_fix} $stage]
+set from [dict get {5_3_fix 5_2_route 5_4_close 5_3_fix 5_5_size 5_4_close} $stage]
 read_db $build/$from.odb
 source flow/repair.tcl
 
@@ -54,13 +54,15 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
-# the second round's own steps and repair
+# each round's own steps and repair
 if {$stage eq "5_3_fix"} {
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
   set hold_setup_margin 0.0
-} else {
+} elseif {$stage eq "5_4_close"} {
   source flow/close.tcl
+} else {
+  source flow/size.tcl
 }
 
 # The hold margin covers only the nets that the repair adds or changes, since

@@ -1,0 +1,320 @@
+# The third round changes cells in place and adds no buffer to a data net, so
+# nearly every net keeps its routed wire and its extracted parasitics. A
+# replaced cell of the same function keeps its nets' parasitics, so the
+# sizing below is judged on the extraction, and only the nets of the changed
+# cells are routed again.
+
+# clock arrivals without derates, as the targets are judged
+unset_timing_derate
+set trim_scenes {slow fast}
+set trim_limits {slow {5.5 0.5} fast {2.2 0.2}}
+set trim_margins {slow 0.10 fast 0.03}
+
+proc sink_arrival {pin scene} {
+  tee -quiet -variable text [list sta::report_arrival_wrt_clks $pin [sta::find_scene $scene] 0 4]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "no rising core_clk arrival at [get_full_name $pin] in $scene"
+  }
+  return $arrival
+}
+
+# every core_clk sink and the clock buffers above it
+set block [ord::get_db_block]
+set arrivals [dict create]
+set above [dict create]
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set name [get_full_name $pin]
+  foreach scene $trim_scenes {
+    dict set arrivals $name $scene [sink_arrival $pin $scene]
+  }
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    lappend chain [$inst getName]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  dict set above $name $chain
+}
+
+proc window {scene} {
+  set values [lmap {name times} $::arrivals {dict get $times $scene}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A balance buffer on a slow net takes the slow edge into its own delay, which
+# the buffer after it inherits once it is gone, so a removal counts the median
+# delay of the balance buffers.
+set steps {}
+foreach scene $trim_scenes {
+  set delays {}
+  foreach pad [get_cells -quiet clock_pad_*] {
+    set name [get_full_name $pad]
+    lappend delays [expr {[sink_arrival [get_pins $name/X] $scene] - [sink_arrival [get_pins $name/A] $scene]}]
+  }
+  dict set steps $scene [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+}
+puts [format "balance buffer step %.3f ns at ss, %.3f ns at ff" [dict get $steps slow] [dict get $steps fast]]
+
+# The latest sinks sit under balance buffers that the tree or the second round
+# put ahead of a sub-branch (the west end of core_trunk_north_tap_0 is 5.54 ns
+# at ss in the second round's extraction). For the latest sink, the balance
+# buffer nearest to it whose sub-branch can lose one step without going below
+# the earliest sink is taken out, until the latest sink is in the window.
+set targets {}
+set floors {}
+foreach scene $trim_scenes {
+  lassign [dict get $trim_limits $scene] insertion skew
+  lassign [window $scene] early late
+  dict set floors $scene $early
+  dict set targets $scene [expr {min($insertion - [dict get $trim_margins $scene], $early + $skew - [dict get $trim_margins $scene])}]
+  puts [format "core_clk at %s: %.3f to %.3f ns, latest sink held to %.3f ns" $scene $early $late [dict get $targets $scene]]
+}
+set trimmed {}
+for {set step 0} {$step < 20} {incr step} {
+  set late_sink ""
+  foreach scene $trim_scenes {
+    set worst -1e9
+    dict for {name times} $arrivals {
+      set over [expr {[dict get $times $scene] - [dict get $targets $scene]}]
+      if {$over > 0 && $over > $worst} {
+        set worst $over
+        set late_sink $name
+      }
+    }
+    if {$late_sink ne ""} break
+  }
+  if {$late_sink eq ""} break
+
+  set done 0
+  foreach pad [dict get $above $late_sink] {
+    if {![regexp {^(clock_pad|clock_trim)} $pad] || [lsearch -exact $trimmed $pad] >= 0} continue
+    set members [dict keys [dict filter $above script {name chain} {expr {[lsearch -exact $chain $pad] >= 0}}]]
+    set fits 1
+    foreach scene $trim_scenes {
+      foreach name $members {
+        if {[dict get $arrivals $name $scene] - [dict get $steps $scene] < [dict get $floors $scene]} {
+          set fits 0
+        }
+      }
+    }
+    if {!$fits} continue
+    foreach name $members {
+      foreach scene $trim_scenes {
+        dict set arrivals $name $scene [expr {[dict get $arrivals $name $scene] - [dict get $steps $scene]}]
+      }
+    }
+    lappend trimmed $pad
+    puts "$pad ahead of [llength $members] sinks comes out"
+    set done 1
+    break
+  }
+  if {!$done} {
+    puts "no balance buffer above $late_sink can come out"
+    break
+  }
+}
+
+# remove_buffers takes one buffer at a time here, since a list that it cannot
+# read is taken as empty, and an empty list strips every buffer of the design
+foreach pad $trimmed {
+  set count [llength [$block getInsts]]
+  remove_buffers [get_cells $pad]
+  if {[llength [$block getInsts]] != $count - 1} {
+    error "removing $pad took [expr {$count - [llength [$block getInsts]]}] cells"
+  }
+}
+foreach scene $trim_scenes {
+  report_clock_latency -clocks core_clk -scenes $scene -digits 3
+}
+read_constraints constraints/shrew_sbc_flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build/${from}_$corner.spef
+}
+report_closure trimmed
+
+# next drive strength of the same function
+proc stronger {cell} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+    if {[regexp {^(.*)_([0-9]+)$} [get_name $lib_cell] -> other size] && $other eq $family && $size > $drive
+        && ($best eq "" || $size < $best)} {
+      set best $size
+    }
+  }
+  return [expr {$best eq "" ? "" : "${family}_$best"}]
+}
+
+set registers [dict create]
+foreach register [all_registers -cells] {
+  dict set registers [get_full_name $register] 1
+}
+
+# Each step takes the worst path that is short of the target, tries the next
+# size of each gate on it, and keeps the one that gains most at the endpoint
+# without losing total negative slack. The target covers the routes of the
+# changed cells' nets, which come back a little longer.
+set size_target 0.10
+set stuck [dict create]
+set sized [dict create]
+set started [clock seconds]
+for {set step 0} {$step < 400 && [clock seconds] - $started < 2400} {incr step} {
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max $size_target] {
+    if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
+      set path $candidate
+      break
+    }
+  }
+  if {$path eq ""} break
+  set endpoint [get_property $path endpoint]
+  set slack [get_property $path slack]
+
+  set gates [dict create]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [sta::Pin_instance $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $registers $name] || [dict exists $gates $name]} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    dict set gates $name $inst
+  }
+
+  set total [sta::total_negative_slack -scene slow -max]
+  set best ""
+  set best_slack [get_property $endpoint slack_max]
+  dict for {name inst} $gates {
+    set cell [get_property $inst ref_name]
+    set larger [stronger $cell]
+    if {$larger eq ""} continue
+    replace_cell $inst $larger
+    set trial [get_property $endpoint slack_max]
+    set trial_total [sta::total_negative_slack -scene slow -max]
+    replace_cell $inst $cell
+    if {$trial > $best_slack + 0.002 && $trial_total >= $total - 0.001} {
+      set best [list $name $cell $larger]
+      set best_slack $trial
+    }
+  }
+  if {$best eq ""} {
+    dict set stuck [get_full_name $endpoint] 1
+    continue
+  }
+  lassign $best name cell larger
+  replace_cell [dict get $gates $name] $larger
+  if {![dict exists $sized $name]} {
+    dict set sized $name $cell
+  }
+  puts [format "sizing %d: %s %s to %s, %s from %.3f to %.3f ns" $step $name $cell $larger \
+    [get_full_name $endpoint] $slack $best_slack]
+}
+puts "[dict size $sized] cells sized in [expr {[clock seconds] - $started}] s, [dict size $stuck] endpoints left short of $size_target ns"
+report_closure sized
+
+# A load pin over the constraints' slew limit at ss has its driver stepped up,
+# while the pin stays over 0.7 ns. Macro outputs and clock nets are left.
+set slew_limit 0.7
+set stepped 0
+for {set round 0} {$round < 3} {incr round} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -scenes slow}
+  set drivers {}
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    if {$slew <= $slew_limit} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set drivers [$inst getName] [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set cell [get_property $inst ref_name]
+    set larger [stronger $cell]
+    if {$larger eq ""} {
+      puts "$name ($cell) drives a slow load at its largest size"
+      continue
+    }
+    replace_cell $inst $larger
+    if {![dict exists $sized $name]} {
+      dict set sized $name $cell
+    }
+    incr count
+  }
+  incr stepped $count
+  if {!$count} break
+}
+puts "$stepped steps of drivers of slow load pins"
+report_closure stepped
+
+# Two nets over the antenna rule join a tie cell to a queue macro's write mask
+# from about 900 um away, with diodes beside the tie. Each such tie cell is
+# made again beside the pins it drives, and every net over the rule is
+# routed again.
+set report [open $build/reports/${from}_antennas.log]
+set antenna_nets [regexp -all -inline -line {^Net: (\S+)$} [read $report]]
+close $report
+set ties 0
+foreach {line name} $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "antenna report names $name, which is not in the database"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+    set old [$driver getInst]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach iterm [$net getITerms] {
+      set diode [$iterm getInst]
+      if {[string match *diode* [[$diode getMaster] getName]]} {
+        $iterm disconnect
+        odb::dbInst_destroy $diode
+      }
+    }
+    set tie [odb::dbInst_create $block [$old getMaster] antenna_tie_$ties]
+    foreach iterm [$old getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && ![$other isSpecial]} {
+        [$tie findITerm [[$iterm getMTerm] getName]] connect $other
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $old
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    puts "tie of $name placed beside its pins at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    incr ties
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set ::env(ROUTE_ITERATIONS) 32
+set ::env(ANTENNA_ROUTE_ITERATIONS) 32
+set hold_setup_margin 0.05
