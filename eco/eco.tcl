@@ -703,12 +703,18 @@ puts "[llength $removed] dead cells removed: $removed"
 
 # New cells start at the centre of the cells that they connect, taken over
 # three passes so that chains of new cells follow their neighbours. An input
-# counts only its driver, so a wide base net (an edge register, a select) does
-# not draw the cell towards its other sinks. A new flop's clock, enable, reset
-# and scan pins are left out, since those nets span the whole unit. A new
+# of a logic cell counts only its driver, so a wide base net (an edge
+# register, a select) does not draw the cell towards its other sinks. A new
 # register launches early in the cycle and can drive the long wire, so the
 # logic between base nets is placed by those nets, and new registers count
 # only for a cell that has nothing else.
+#
+# A new flop counts every cell on its nets except its clock leaf, scan enable
+# and scan chain, so that its enable and reset keep it in its own unit. Placed
+# by its data and outputs alone, the core's threshold copy moved from u_link
+# into the splitter and the APB field about 110 um north, and on the base of
+# 854d626 the detailed route stopped on a base reset pin without access
+# (DRT-1231) and stalled at 973 violations after the retry.
 proc is_flop {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
@@ -721,11 +727,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[[$iterm getMTerm] getName] in {CLK SCE SCD DE RESET_B SET_B}} continue
+      if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
       set input [$iterm isInputSignal]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || ($input && ![$other isOutputSignal]) || [[$other getMTerm] getName] eq "SCD"} continue
+        if {$neighbour eq $inst} continue
+        if {!$flop && (($input && ![$other isOutputSignal]) || [[$other getMTerm] getName] eq "SCD")} continue
         set new [dict exists $new_cells [$neighbour getName]]
         if {$new && ![dict exists $placed [$neighbour getName]]} continue
         if {!$flop && $new && [is_flop $neighbour]} {
