@@ -203,6 +203,12 @@ set antenna_args [expr {$overflowed ? {-iterations 1 -ratio_margin 10} : {-itera
 # point (DRT-1231). That net loses its wire too, is routed globally, and the
 # route starts again.
 proc route_eco {args} {
+  set pending {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend pending $net
+    }
+  }
   for {set attempt 0} {$attempt < 5} {incr attempt} {
     if {![catch {tee -variable text [list detailed_route {*}$args]} message]} {
       return
@@ -211,12 +217,20 @@ proc route_eco {args} {
     if {$pins eq ""} {
       error $message
     }
+
+    # the stopped route starts again from none of its wires
+    foreach net $pending {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     foreach {line pin} $pins {
       set inst [[ord::get_db_block] findInst [file dirname $pin]]
       set net [[$inst findITerm [file tail $pin]] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      lappend pending $net
       puts "[$net getName] routed again for $pin"
     }
     global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::build/reports/congestion_fix.rpt

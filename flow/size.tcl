@@ -154,6 +154,75 @@ proc stronger {cell} {
   return [expr {$best eq "" ? "" : "${family}_$best"}]
 }
 
+# A cell grows only into free sites beside it, so that its neighbours keep
+# their places and their wires. In the first trial of this round the legalizer
+# moved grown cells in the merge, and detailed routing stalled at 133 shorts
+# there.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} continue
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend obstacles [$blockage getBBox]
+}
+set core [$block getCoreArea]
+
+proc room_for {inst master} {
+  set box [$inst getBBox]
+  set grow [expr {[$master getWidth] - ([$box xMax] - [$box xMin])}]
+  if {$grow <= 0} {
+    return 1
+  }
+  set left [$::core xMin]
+  set right [$::core xMax]
+  foreach entry [dict get $::rows [$box yMin]] {
+    lassign $entry low high name
+    if {$name eq [$inst getName]} continue
+    if {$low >= [$box xMax]} {
+      set right [expr {min($right, $low)}]
+    } elseif {$high <= [$box xMin]} {
+      set left [expr {max($left, $high)}]
+    }
+  }
+  foreach obstacle $::obstacles {
+    if {[$obstacle yMax] <= [$box yMin] || [$obstacle yMin] >= [$box yMax]} continue
+    if {[$obstacle xMin] >= [$box xMax]} {
+      set right [expr {min($right, [$obstacle xMin])}]
+    } elseif {[$obstacle xMax] <= [$box xMin]} {
+      set left [expr {max($left, [$obstacle xMax])}]
+    }
+  }
+  return [expr {$right - $left >= [$master getWidth]}]
+}
+
+proc grow_in_place {inst lib_cell} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [[ord::get_db] findMaster $lib_cell]
+  if {![room_for $db_inst $master]} {
+    return 0
+  }
+  set box [$db_inst getBBox]
+  set entries {}
+  foreach entry [dict get $::rows [$box yMin]] {
+    lassign $entry low high name
+    if {$name eq [$db_inst getName]} {
+      set entry [list $low [expr {$low + [$master getWidth]}] $name]
+    }
+    lappend entries $entry
+  }
+  dict set ::rows [$box yMin] $entries
+  return 1
+}
+
 set registers [dict create]
 foreach register [all_registers -cells] {
   dict set registers [get_full_name $register] 1
@@ -200,7 +269,7 @@ for {set step 0} {$step < 400 && [clock seconds] - $started < 2400} {incr step} 
   dict for {name inst} $gates {
     set cell [get_property $inst ref_name]
     set larger [stronger $cell]
-    if {$larger eq ""} continue
+    if {$larger eq "" || ![room_for [sta::sta_to_db_inst $inst] [[ord::get_db] findMaster $larger]]} continue
     replace_cell $inst $larger
     set trial [get_property $endpoint slack_max]
     set trial_total [sta::total_negative_slack -scene slow -max]
@@ -215,6 +284,7 @@ for {set step 0} {$step < 400 && [clock seconds] - $started < 2400} {incr step} 
     continue
   }
   lassign $best name cell larger
+  grow_in_place [dict get $gates $name] $larger
   replace_cell [dict get $gates $name] $larger
   if {![dict exists $sized $name]} {
     dict set sized $name $cell
@@ -250,6 +320,10 @@ for {set round 0} {$round < 3} {incr round} {
       puts "$name ($cell) drives a slow load at its largest size"
       continue
     }
+    if {![grow_in_place $inst $larger]} {
+      puts "$name ($cell) drives a slow load and has no room to grow"
+      continue
+    }
     replace_cell $inst $larger
     if {![dict exists $sized $name]} {
       dict set sized $name $cell
@@ -263,8 +337,9 @@ puts "$stepped steps of drivers of slow load pins"
 report_closure stepped
 
 # Two nets over the antenna rule join a tie cell to a queue macro's write mask
-# from about 900 um away, with diodes beside the tie. Each such tie cell is
-# made again beside the pins it drives, and every net over the rule is
+# from about 200 um away. Such a tie cell moves beside the pins it drives,
+# under a new name, so that the round legalizes it and routes its nets again
+# as it does for its other changed cells, and every net over the rule is
 # routed again.
 set report [open $build/reports/${from}_antennas.log]
 set antenna_nets [regexp -all -inline -line {^Net: (\S+)$} [read $report]]
@@ -277,37 +352,23 @@ foreach {line name} $antenna_nets {
   }
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
-    set old [$driver getInst]
+    set tie [$driver getInst]
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         lassign [$iterm getAvgXY] ok x y
         lappend xs $x
         lappend ys $y
       }
     }
+    if {![llength $xs]} continue
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    foreach iterm [$net getITerms] {
-      set diode [$iterm getInst]
-      if {[string match *diode* [[$diode getMaster] getName]]} {
-        $iterm disconnect
-        odb::dbInst_destroy $diode
-      }
-    }
-    set tie [odb::dbInst_create $block [$old getMaster] antenna_tie_$ties]
-    foreach iterm [$old getITerms] {
-      set other [$iterm getNet]
-      if {$other ne "NULL" && ![$other isSpecial]} {
-        [$tie findITerm [[$iterm getMTerm] getName]] connect $other
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $old
+    puts "tie [$tie getName] of $name moves beside its pins at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    $tie rename [file dirname [$tie getName]]/antenna_tie_$ties
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    puts "tie of $name placed beside its pins at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
     incr ties
   }
   if {[$net getWire] ne "NULL"} {
