@@ -943,14 +943,16 @@ At ff the kit's clock buffers are about 2.5 times as fast as at ss (clkbuf_16 un
      - 2.2
      - 0.2
 
-The clock tree stage balances core_clk's branches on placement parasitics. Routed clock nets that cross the macro row detour round the macros, and the trunk's wide wires are faster than estimated, so the second repair round trims the branches again on their routed arrivals, keeping 0.1 ns at ss and 0.04 ns at ff inside the limits (runs/clock_balance.rst).
+The clock tree stage balances core_clk's branches on placement parasitics. Routed clock nets that cross the macro row detour round the macros, and the trunk's wide wires are faster than estimated, so the second repair round trims the branches again on their routed arrivals, keeping 0.1 ns at ss and 0.04 ns at ff inside the limits (runs/clock_balance.rst). The third repair round takes out balance buffers above the sinks that are still latest on its extraction, keeping 0.1 ns at ss and 0.03 ns at ff inside the limits (runs/third_repair_round.rst).
 
 Repair after routing
 --------------------
 
 The repair stage on the routed database (5_3_fix) repairs hold at ss, tt and ff with a margin of 0.02 ns. Every net that the repair leaves alone keeps the parasitics extracted from the routed wires with the kit's rules, on which the flow's timer reads the sign-off figures to the picosecond. The margin must therefore cover only the estimates of the nets that the repair adds or changes, which are timed from their placement until they are routed and extracted again at the end of the stage. Those nets are short, because each new or resized cell stays beside the pins that it serves (the legalizer moved them by at most 23.1 um in the first run). The margin of 0.02 ns, about a fifth of the worst hold miss of the integration build, keeps delay cells to the endpoints within 20 ps of a miss. The stage's extraction after routing shows whether it held (runs/post_route_repair.rst). Setup is repaired with a margin of 0.05 ns and slew and capacitance with 20%, as in the global routing stage.
 
-A second round (5_4_close) runs the same repair on the first round's database and extraction. It first trims the core_clk branches on their routed arrivals and sizes the tracker loop's gates to the loop's 1 ns reserve, both on extracted parasitics. The placement estimate of a net that a round touches misses the router's detours round the macros and through the centre, which cost the first round 0.51 ns of its setup estimate. The second round therefore also buffers every net whose extracted slew or load is over its limit (beside the driver when the driver's own pin is over, else halfway to the load), removes no buffer and clones no gate, since either makes a net whose detour the estimate cannot see, and repairs setup with a margin of 0.15 ns, which hold repair keeps at 0.1 ns.
+A second round (5_4_close) runs the same repair on the first round's database and extraction. It first trims the core_clk branches on their routed arrivals and sizes the tracker loop's gates to the loop's 1 ns reserve, both on extracted parasitics. The placement estimate of a net that a round touches misses the router's detours round the macros and through the centre, which cost the first round 0.51 ns of its setup estimate. The second round therefore also puts a buffer beside every driver whose own pin is over its slew or load limit in the extraction, removes no buffer and clones no gate, since either makes a net whose detour the estimate cannot see, and repairs setup with a margin of 0.15 ns, which hold repair keeps at 0.1 ns.
+
+A third round (5_5_size) changes cells in place and adds no buffer to a data net, so nearly every net keeps its routed wire and its extraction. A cell replaced by a larger one of the same function keeps its nets' extracted parasitics, so each step is judged on the extraction: the gate on the worst path whose next size gains most at the endpoint, without losing total negative slack, up to 0.1 ns of slack. A cell grows only into free sites beside it, so its neighbours keep their places and their wires. Drivers of load pins over 0.7 ns of slew get their next size in the same way. The round also takes out the balance buffers above the latest core_clk sinks, as long as no sink of the sub-branch drops below the earliest sink, and moves a tie cell that drives a net over the antenna rule beside the pins that it drives.
 
 Late change provisions
 ======================

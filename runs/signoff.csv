@@ -1,16 +1,16 @@
 name,figure,value
 shrew_sbc,bench_live_latency_max_cycles,11
 shrew_sbc,bench_sustained_shots_per_kcycle,1000
-shrew_sbc,cell_area_um2,760512
+shrew_sbc,cell_area_um2,761059
 shrew_sbc,core_area_um2,5.85905e+06
 shrew_sbc,die_area_um2,5.99975e+06
 shrew_sbc,excepted_endpoints,4270
 shrew_sbc,exceptions,10
-shrew_sbc,hold_slack_ns,0.008935
+shrew_sbc,hold_slack_ns,0.021892
 shrew_sbc,max_delays_ns,12.195
 shrew_sbc,period_ns,12.195
-shrew_sbc,power_mw,160.502
-shrew_sbc,setup_slack_ns,-0.379806
+shrew_sbc,power_mw,160.459
+shrew_sbc,setup_slack_ns,-0.245107
 shrew_sbc,synth_cells,52144
 shrew_sbc,timed_endpoints,56599
-shrew_sbc,wire_length_um,5.16994e+06
+shrew_sbc,wire_length_um,5.16825e+06

@@ -397,6 +397,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 251 after ten iterations of the stage
      - none in sign-off's routing, DRC and LVS checks; 3 antenna nets
      - 760,512 in sign-off
+   * - third repair round, gates sized in place on the extraction and late clock sub-branches trimmed, commit f5e3d22 (runs/third_repair_round.rst)
+     - 52,144 cells, 32 entries
+     - make signoff
+     - -0.245 extracted, sign-off
+     - -2.95 extracted, sign-off
+     - +0.022 at ff, sign-off
+     - 251 after ten iterations of the stage
+     - none in sign-off's routing, DRC and LVS checks; 2 antenna nets
+     - 761,059 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
