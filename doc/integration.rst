@@ -368,7 +368,7 @@ The views describe a database that fails sign-off. The open items, each with its
 * electrical: slew on 145 pins at ss and the calibration grid's dout1 load;
 * the project's targets: tracker loop slack 0.637 ns against its 1 ns reserve, and the IR share above.
 
-The build of commit 854d626 has since closed routing, DRC, LVS, hold, the calibration grid's load and the tracker loop's reserve. Its open items are setup at ss (-0.380 ns), slew on 75 pins at ss, 3 antenna nets, and core_clk insertion (5.541 ns at ss) and skew (0.570 ns at ss, 0.204 ns at ff), each in signoff/pending. ``make views`` wrote its views and passed its checks (runs/handoff_views.rst), but the figures in these notes were not measured again on them.
+The build of commit f5e3d22 has since closed routing, DRC, LVS, hold, the calibration grid's load, the tracker loop's reserve and the core_clk tree's insertion and skew. Its open items are setup at ss (-0.245 ns on 35 endpoints), slew on 51 pins at ss and 2 at tt, and 2 antenna nets, each in signoff/pending. ``make views`` wrote its views and passed its checks (runs/handoff_views.rst), but the figures in these notes were not measured again on them.
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 

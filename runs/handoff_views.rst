@@ -98,6 +98,17 @@ wrote every view and passed the target's own checks::
 
 The clock-to-output is 0.07 to 0.21 ns longer than in the build of e5f8e19, which was not traced to its cause. The figures in the integration notes were not measured again on these views.
 
+Views of the build of f5e3d22
+-----------------------------
+
+``make views THREADS=4`` on the build of commit f5e3d22 (runs/third_repair_round.rst) wrote every view and passed the target's own checks::
+
+   views: clk_core to lane0_valid 6.800 ns in build/flow/handoff/shrew_sbc_ss.lib
+   views: clk_core to lane0_valid 3.757 ns in build/flow/handoff/shrew_sbc_tt.lib
+   views: clk_core to lane0_valid 2.455 ns in build/flow/handoff/shrew_sbc_ff.lib
+
+The clock-to-output is within 1 ps of that of the build of 854d626.
+
 Not checked
 -----------
 
