@@ -89,7 +89,7 @@ Open
 
 * Setup at ss: 35 endpoints miss, the worst the same path from ``u_link/settings[58]`` through ``u_lane1`` and the calibration grid to ``u_link/u_calib_link/ack`` (-0.245 ns), then the data enables of the router's skid registers (``u_front/u_router/skid_corner_word[35]`` and others, -0.204 ns), which a chain of ten buffers fans out from the merge. The sizing left 64 endpoints short of +0.1 ns, where no larger gate on the path gained without losing total negative slack.
 * Slew stays over the limit on the load pins of long nets whose buf_16 drivers are at their largest size (``u_link/wire6481``, ``u_lane1/wire7739``, ``u_merge/wire4378`` and others, routed round the queue macros in the west end) and on ``load_slew665``'s net, which carries 11 antenna diodes of earlier rounds. A buffer partway along such a net would need a place on its route, which this round does not pick.
-* The write-mask nets keep their ratios of 559.5 and 534.1 on met4 with the tie beside the pins and 12 and 9 diodes on the net, so the ratio comes from the pin's own met4 access at the macro face and not from the tie's wire. ``net5812`` no longer breaks the rule after it was routed again.
+* The write-mask nets keep their ratios of 559.5 and 534.1 on met4 with the tie beside the pins and 12 and 9 diodes on the net, so the tie's wire was not the cause. In the final DEF the router joins the four ``wmask0`` pins of ``u_queue_ef``'s lower macro with a met4 strap 1.4 um off the macro face, from y 837.4 to 855.1 um, and drops to met3 only at 852.4 um towards the tie and the diodes. ``wmask0[2]`` and ``[3]`` are met3 pins that reach that strap through a via, and the check reports the met4 ratio at those two pins (137.4 at the two met4 pins). A tie cell for each pin would give each pin a net of its own on the lower metals. That was not tried in this round. ``net5812`` no longer breaks the rule after it was routed again.
 
 Sign-off
 --------
