@@ -715,8 +715,22 @@ puts "[llength $removed] dead cells removed: $removed"
 # into the splitter and the APB field about 110 um north, and on the base of
 # 854d626 the detailed route stopped on a base reset pin without access
 # (DRT-1231) and stalled at 973 violations after the retry.
+#
+# An input that a port's input buffer drives counts the base sinks of its net
+# in place of the buffer. The APB buffers stand in the corner under the NF
+# queue macro, where the base's global route leaves less than a tenth of the
+# tracks free, and the delta's decode placed beside them sent ten nets of the
+# stage's global route around that macro.
 proc is_flop {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+proc from_port {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set input [[$iterm getInst] findITerm A]
+    return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]}]
+  }
+  return 0
 }
 set placed {}
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -729,11 +743,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
       set input [$iterm isInputSignal]
+      set port_sinks [expr {!$flop && $input && [from_port $net]}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
-        if {!$flop && (($input && ![$other isOutputSignal]) || [[$other getMTerm] getName] eq "SCD")} continue
         set new [dict exists $new_cells [$neighbour getName]]
+        if {$port_sinks} {
+          if {$new || [$other isOutputSignal] || [[$other getMTerm] getName] eq "SCD"} continue
+        } elseif {!$flop && (($input && ![$other isOutputSignal]) || [[$other getMTerm] getName] eq "SCD")} continue
         if {$new && ![dict exists $placed [$neighbour getName]]} continue
         if {!$flop && $new && [is_flop $neighbour]} {
           lappend early [$neighbour getLocation]
