@@ -14,3 +14,19 @@ shrew_sbc,setup_slack_ns,-0.245107
 shrew_sbc,synth_cells,52144
 shrew_sbc,timed_endpoints,56599
 shrew_sbc,wire_length_um,5.16825e+06
+shrew_sbc-sliver,bench_live_latency_max_cycles,11
+shrew_sbc-sliver,bench_sustained_shots_per_kcycle,1000
+shrew_sbc-sliver,cell_area_um2,763754
+shrew_sbc-sliver,core_area_um2,5.85905e+06
+shrew_sbc-sliver,die_area_um2,5.99975e+06
+shrew_sbc-sliver,eco_cells_added_or_moved,238
+shrew_sbc-sliver,excepted_endpoints,4294
+shrew_sbc-sliver,exceptions,10
+shrew_sbc-sliver,hold_slack_ns,0.022491
+shrew_sbc-sliver,max_delays_ns,12.195
+shrew_sbc-sliver,period_ns,12.195
+shrew_sbc-sliver,power_mw,160.884
+shrew_sbc-sliver,setup_slack_ns,-4.45766
+shrew_sbc-sliver,synth_cells,51670
+shrew_sbc-sliver,timed_endpoints,56701
+shrew_sbc-sliver,wire_length_um,5.26931e+06
