@@ -931,10 +931,10 @@ proc route_eco {args} {
 
 file mkdir $eco/reports
 if {$iterations > 0} {
-  route_eco -output_drc $eco/reports/5_5_size_drc.rpt -or_seed 7 -verbose 1 -droute_end_iter $iterations
-  check_antennas -report_file $eco/reports/5_5_size_antennas.log
+  route_eco -output_drc $eco/reports/5_6_mend_drc.rpt -or_seed 7 -verbose 1 -droute_end_iter $iterations
+  check_antennas -report_file $eco/reports/5_6_mend_antennas.log
 }
 
 global_connect
 check_supplies
-write_db $eco/5_5_size.odb
+write_db $eco/5_6_mend.odb

@@ -1,4 +1,4 @@
-.PHONY: cts groute route fix close size final gds routed-picture congestion congestion-probe signoff
+.PHONY: cts groute route fix close size mend final gds routed-picture congestion congestion-probe signoff
 
 # clock tree, routing and the final database, each from the stage before
 $(eval $(call stage,4_1_cts,cts,$(FLOW_BUILD)/3_4_place))
@@ -7,7 +7,8 @@ $(eval $(call stage,5_2_route,droute,$(FLOW_BUILD)/5_1_groute))
 $(eval $(call stage,5_3_fix,fix,$(FLOW_BUILD)/5_2_route))
 $(eval $(call stage,5_4_close,fix,$(FLOW_BUILD)/5_3_fix))
 $(eval $(call stage,5_5_size,fix,$(FLOW_BUILD)/5_4_close))
-$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_5_size))
+$(eval $(call stage,5_6_mend,mend,$(FLOW_BUILD)/5_5_size))
+$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_6_mend))
 
 # The repair stage times the routed database on parasitics extracted in a
 # session of their own, because extraction rewrites the wires that it reads
@@ -28,6 +29,7 @@ STAGE_THREADS_5_2_route := 10
 STAGE_THREADS_5_3_fix := 10
 STAGE_THREADS_5_4_close := 10
 STAGE_THREADS_5_5_size := 10
+STAGE_THREADS_5_6_mend := 10
 
 # the final database timed one mode at a time, as sign-off times it
 TIMING_MODES := func shift
@@ -42,6 +44,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 fix: $(FLOW_BUILD)/5_3_fix.odb
 close: $(FLOW_BUILD)/5_4_close.odb
 size: $(FLOW_BUILD)/5_5_size.odb
+mend: $(FLOW_BUILD)/5_6_mend.odb
 final: $(FLOW_BUILD)/6_final.odb $(TIMING_LOGS)
 
 # overflow of the routing stage's global route by place and unit, and the same
