@@ -18,6 +18,7 @@
     "build/eco/rtl/sbc_queue.sv",
     "build/eco/rtl/sbc_reset_sync.sv",
     "build/eco/rtl/sbc_router.sv",
+    "build/eco/rtl/sbc_sliver_test.sv",
     "build/eco/rtl/sbc_splitter.sv",
     "build/eco/rtl/sbc_sram_256x32.sv",
     "build/eco/rtl/sbc_sram_512x32.sv",
