@@ -345,16 +345,28 @@ report_closure skewed
 # a repeater at half the routed length from its driver to its farthest load,
 # which drives the loads beyond that point, so the route through the same
 # channel is cut in two.
-tee -quiet -variable text {report_check_types -max_slew -violators -scenes slow}
+# Pins over 0.7 ns are taken, as in the third round, since a pin below the
+# limit in the third round's extraction (wire6947/A) went over it once its
+# neighbours were routed again.
+set slew_margin 0.05
+
+# a macro pin's bus bit is found only without escaped brackets
+proc sta_pin {name} {
+  set name [string map {\\ ""} $name]
+  foreach pattern [list [string map {[ \\[ ] \\]} $name] "[string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]"] {
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 1 && [string map {\\ ""} [[sta::sta_to_db_pin $pin] getName]] eq $name} {
+      return $pin
+    }
+  }
+  error "$name is not a pin"
+}
+
+tee -quiet -variable text {report_check_types -max_slew -max_count 500 -scenes slow}
 set repeat [dict create]
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]"]
-  }
-  if {$pin eq ""} {
-    error "slew report names $name, which is not a pin"
-  }
+foreach {line name slack} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+  if {$slack >= $slew_margin} continue
+  set pin [sta_pin $name]
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"
       || [[[$driver getInst] getMaster] isBlock]} continue
@@ -466,7 +478,7 @@ dict for {name reason} $repeat {
       set node [dict get $previous $node]
     }
     if {$node eq $cut_to} {
-      lappend beyond [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+      lappend beyond [sta_pin [$iterm getName]]
     }
   }
   insert_buffer -buffer_cell $repeater_cell -load_pins $beyond \
@@ -486,21 +498,19 @@ puts "$repeaters repeaters on routed nets"
 
 # A tie cell that drives several write-mask pins of a queue macro lets the
 # router join those pins with a met4 strap at the macro face, which breaks the
-# antenna rule at the met3 pins under it (ratios 559.5 and 534.1 for 400 in the
-# third round). Every pin but the first of such a net gets a tie cell of its
-# own beside it.
-set report [open $build/reports/${from}_antennas.log]
-set antenna_nets {}
-foreach {line name} [regexp -all -inline -line {^Net: (\S+)$} [read $report]] {
-  lappend antenna_nets $name
-}
-close $report
+# antenna rule at the met3 pins under it (ratios 559.5 and 534.1 for 400 on two
+# macros in the third round, and on another macro once its net was routed
+# again). Every pin but the first of each such net gets a tie cell of its own
+# beside it.
 set ties 0
-foreach name [lsort -unique $antenna_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "antenna report names $name, which is not in the database"
+foreach net [$block getNets] {
+  set macro_pins 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macro_pins
+    }
   }
+  if {$macro_pins < 2} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match *conb* [[[$driver getInst] getMaster] getName]]} continue
   set tie_master [[$driver getInst] getMaster]
@@ -615,9 +625,11 @@ set route_args [list -output_drc $build/reports/${stage}_drc.rpt -output_maze $b
   -or_seed 7 -verbose 1]
 route_eco {*}$route_args -droute_end_iter 32
 
-# one repair iteration per round, since the source is the detailed route
+# One repair iteration per round, since the source is the detailed route, and
+# no margin: with 30% the repair's own check found 414 nets where the router's
+# found two, and routing the nets that it rerouted stalled at 1,493 violations.
 for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-  set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]
+  set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 0} message]
   if {$stopped} {
     puts "antenna repair stopped: $message"
   }
