@@ -238,8 +238,9 @@ foreach {match master name pins} $cells {
 }
 puts "[llength $added] delta cells created"
 
-# new registers take their base names, scan twins, and the clock leaf, scan
-# enable and chain position of a register of their stage
+# new registers take their base names, scan twins, and the clock tree, scan
+# enable and chain position of a register of their stage; their own leaf is
+# chosen once they are legalized
 set flops 0
 foreach inst $added {
   set q [$inst findITerm Q]
@@ -848,6 +849,72 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# New flops move from the leaf of the register they follow in the chain to
+# the nearest free-running leaf of the same tree, taken from their legalized
+# sites. That register can stand far away: on the base of f5e3d22 the core's
+# threshold copy stood 540 to 660 um from the leaf of u_link/settings[40],
+# and every clock pin on that leaf went over the slew limit.
+proc clock_leaves {root} {
+  global new_cells
+  set leaves {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set registers 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clkbuf_} $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend todo $output
+          set buffered 1
+        }
+      } elseif {[regexp {__s?e?df} $master] && ![dict exists $new_cells [$inst getName]]} {
+        incr registers
+      }
+    }
+    if {$registers && !$buffered} {
+      dict set leaves [$net getName] $registers
+    }
+  }
+  return $leaves
+}
+set trees {}
+foreach inst $added {
+  if {![is_flop $inst]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set root $clock
+  while {[set driver [$root getFirstOutput]] ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![dict exists $trees [$root getName]]} {
+    dict set trees [$root getName] [clock_leaves $root]
+  }
+
+  # a leaf has room while it clocks fewer registers than the largest leaf
+  # of the base tree
+  set leaves [dict get $trees [$root getName]]
+  set room [tcl::mathfunc::max {*}[dict values $leaves]]
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {name count} $leaves {
+    if {$count >= $room} continue
+    lassign [[[[$block findNet $name] getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $name
+    }
+  }
+  dict set trees [$root getName] $nearest [expr {[dict get $leaves $nearest] + 1}]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect [$block findNet $nearest]
+  puts [format "%s joins %s, %.1f um away, from %s" [$inst getName] $nearest [ord::dbu_to_microns $best] [$clock getName]]
+}
 
 # nets that lost or gained a pin are routed again
 set rerouted {}
