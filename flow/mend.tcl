@@ -568,9 +568,13 @@ foreach name [dict keys $changed] {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   puts [format "%s placed at (%.1f, %.1f) um" $name [expr {double($x) / $units}] [expr {double($y) / $units}]]
+
+  # the clock leaf of a delayed register is routed again as well, since its
+  # old wire does not reach the new clock buffer (an open in sign-off's
+  # routing and lvs checks when only signal nets were taken)
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -33,11 +33,28 @@ Each step is judged on the third round's extraction. Only the new and changed ce
 * Every tie net that drives two or more macro pins keeps its first pin, and each other pin gets a tie cell of its own beside the macro face.
 * Antenna repair takes one iteration per round without a margin. With a 30% margin its own check found 414 nets where the router's found two, and it rerouted all of them: the route after it stalled at 1,493 violations.
 * A pin without an access point (DRT-1231) is handled as in the repair rounds, and the route starts again.
+* Every net of a new or changed cell loses its wire, clock leaves included, and is routed again.
 
 Trials
 ------
 
-RESULTS
+The stage was run five times on the third round's database of f5e3d22 (``make mend``, 10 threads). Figures are the stage's own, on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - outcome
+   * - repeaters on the 9 slow nets and on one long net of a failing path, tie cells on the two antenna nets (commit 4e79c4c before its last changes)
+     - route clean at its fourth pass, no antenna net; setup -0.229 ns at ss (from -0.245), slew 1 pin (``wire6947/A`` at the limit). On the worst path the long net and the gate after it took 1.196 ns with the repeater (0.504 ns of it in the repeater) against 1.207 ns without, so the repeaters mend slew and hardly gain setup
+   * - balance buffer removal and clock buffers added, antenna repair with a 30% margin
+     - the repair's own check found 414 nets where the router's found two, inserted 1,275 diodes and rerouted the 414 nets; the route after it met DRT-1231 at ``u_apb/status[182]``, and the route after the retry stalled at 1,493 violations to its 32nd pass. The database was not used
+   * - antenna repair without margin, tie cells on every macro tie net
+     - route clean, setup +0.070 ns, slew 2 pins: ``u_queue_nf/memory.u_ram_lo/u_macro/addr1[1]``, whose name the stage did not find, so it stayed on the driver's side of the repeater, and ``wire6947/A``
+   * - macro bus pins found by name, slow pins taken from 0.7 ns (commit adb5fe1)
+     - route clean, setup +0.069 ns at ss, hold +0.022 ns at ff, no pin over its slew or load limit, no antenna net. Sign-off (below) found the clock leaf of the delayed register open, because the stage had taken the wires off signal nets only, so the leaf kept its old wire, which did not reach the new clock buffer
+   * - clock leaves of changed cells routed again
+     - FINAL
 
 Sign-off
 --------
