@@ -368,7 +368,7 @@ The views describe a database that fails sign-off. The open items, each with its
 * electrical: slew on 145 pins at ss and the calibration grid's dout1 load;
 * the project's targets: tracker loop slack 0.637 ns against its 1 ns reserve, and the IR share above.
 
-The build of commit f5e3d22 has since closed routing, DRC, LVS, hold, the calibration grid's load, the tracker loop's reserve and the core_clk tree's insertion and skew. Its open items are setup at ss (-0.245 ns on 35 endpoints), slew on 51 pins at ss and 2 at tt, and 2 antenna nets, each in signoff/pending. ``make views`` wrote its views and passed its checks (runs/handoff_views.rst), but the figures in these notes were not measured again on them.
+The build of commit f5e3d22 has since closed routing, DRC, LVS, hold, the calibration grid's load, the tracker loop's reserve and the core_clk tree's insertion and skew, and ``make views`` wrote its views and passed its checks (runs/handoff_views.rst). The build of commit 9d98a87 adds the mend stage and passes sign-off (``SIGNOFF PASS``, 29 checks, runs/mend_stage.rst): setup +0.074 ns at ss, hold +0.022 ns at ff, no slew, load or antenna miss. ``make views`` was not run on it, and its core_clk skew at ss is 0.548 ns against the plan's 0.5 ns (``make check-targets``). The figures in these notes were not measured again on either build. That build reuses the databases of earlier builds up to the third repair round, and a build of every stage from a clean checkout has not been run on its scripts.
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 

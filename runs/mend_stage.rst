@@ -53,10 +53,47 @@ The stage was run five times on the third round's database of f5e3d22 (``make me
      - route clean, setup +0.070 ns, slew 2 pins: ``u_queue_nf/memory.u_ram_lo/u_macro/addr1[1]``, whose name the stage did not find, so it stayed on the driver's side of the repeater, and ``wire6947/A``
    * - macro bus pins found by name, slow pins taken from 0.7 ns (commit adb5fe1)
      - route clean, setup +0.069 ns at ss, hold +0.022 ns at ff, no pin over its slew or load limit, no antenna net. Sign-off (below) found the clock leaf of the delayed register open, because the stage had taken the wires off signal nets only, so the leaf kept its old wire, which did not reach the new clock buffer
-   * - clock leaves of changed cells routed again
-     - FINAL
+   * - clock leaves of changed cells routed again (commit 9d98a87)
+     - route clean at its fourth pass (546, 76, 40, 0), 7 antenna nets after it, 7 diodes, clean again after one round; setup +0.074 ns at ss, hold +0.022 ns at ff, no pin over its slew or load limit, no antenna net
+
+The last run took out ``clock_pad_220``, ``clock_pad_372`` and ``clock_trim7690`` (0.37, 0.38 and 0.25 ns at ss, ahead of 8, 10 and 290 sinks) and kept ``clock_pad_63``, below which ``u_link/u_settings_link/captured[51]`` would have missed hold at ff. ``u_link/u_calib_link/ack`` takes its clock through a clkbuf_4 (setup +0.028 to +0.160 ns, hold 0.332 to 0.270 ns). The stage placed 16 repeaters and 27 tie cells and moved no other cell. It runs in about 20 minutes.
 
 Sign-off
 --------
 
-SIGNOFF
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on the build of commit 9d98a87 gave ``SIGNOFF PASS shrew_sbc: 29 passed`` and wrote the committed runs/signoff.csv. The run before it, on the database of commit adb5fe1, failed on one open clock leaf (``clknet_3_6_0_core_trunk_south_tap_2``, in routing, lvs and parasitics) and on the three pending rows under which nothing failed any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build of f5e3d22 (third round)
+     - build of 9d98a87 (mend stage)
+   * - setup at ss, functional mode (ns)
+     - -0.245 (35 endpoints, TNS -2.95)
+     - +0.074
+   * - setup at tt (ns)
+     - +2.906 (the stage's own extraction)
+     - +3.029
+   * - hold at ff, tt and ss (ns)
+     - +0.022, +0.034, +0.075
+     - +0.022, +0.033, +0.074
+   * - slew over the limit (pins at ss, at tt)
+     - 51, 2
+     - 0, 0
+   * - antenna (nets)
+     - 2
+     - 0
+   * - clock pin slew at tt (ps)
+     - under 150 (clocks check passed, the figure was not copied)
+     - 118.5
+   * - power (mW)
+     - 160.5
+     - 160.5
+   * - cell area (um2)
+     - 761,059
+     - 761,483
+
+The project's own checks in the same run pass scan shift and the four-state simulation, and ``make check-targets`` passes 23 of its 24 targets. It fails core_clk skew at ss, 0.548 ns against the plan's 0.5 ns (earliest sink 4.804 ns, latest 5.352 ns, against 4.971 and 5.358 ns on the build of f5e3d22). The stage held the sinks below each removed balance buffer above the earliest sink as the timer reports it with the constraints' derates, which put the earliest sink lower than the target's measure without derates, so the guard let sinks fall below the real earliest one. At ff the skew is 0.191 ns against 0.2. Sign-off's own clocks check passes.
+
+The first and second repair rounds' databases of this build are those of the build of 854d626, with their stage hashes refreshed by hand, and the third round's is that of the build of f5e3d22 (README, Status). A build of every stage from a clean checkout has not been run on these scripts.

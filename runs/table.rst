@@ -406,6 +406,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 251 after ten iterations of the stage
      - none in sign-off's routing, DRC and LVS checks; 2 antenna nets
      - 761,059 in sign-off
+   * - mend stage: balance buffers out above late launches, one clock buffer, repeaters on detoured nets, a tie cell per macro pin, commit 9d98a87 (runs/mend_stage.rst)
+     - 52,144 cells, 32 entries
+     - make signoff, ``SIGNOFF PASS``
+     - +0.074 extracted, sign-off
+     - 0
+     - +0.022 at ff, sign-off
+     - 251 after ten iterations of the stage
+     - none in sign-off's routing, DRC and LVS checks; no antenna net
+     - 761,483 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
