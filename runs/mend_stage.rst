@@ -97,3 +97,34 @@ Sign-off
 The project's own checks in the same run pass scan shift and the four-state simulation, and ``make check-targets`` passes 23 of its 24 targets. It fails core_clk skew at ss, 0.548 ns against the plan's 0.5 ns (earliest sink 4.804 ns, latest 5.352 ns, against 4.971 and 5.358 ns on the build of f5e3d22). The stage held the sinks below each removed balance buffer above the earliest sink as the timer reports it with the constraints' derates, which put the earliest sink lower than the target's measure without derates, so the guard let sinks fall below the real earliest one. At ff the skew is 0.191 ns against 0.2. Sign-off's own clocks check passes.
 
 The first and second repair rounds' databases of this build are those of the build of 854d626, with their stage hashes refreshed by hand, and the third round's is that of the build of f5e3d22 (README, Status). A build of every stage from a clean checkout has not been run on these scripts.
+
+Open
+----
+
+The plan's skew limit and the stage's balance buffer removal cannot both hold. Timed without derates on the third round's extraction, as ``make check-targets`` judges the tree, the core_clk window is 4.971 to 5.358 ns at ss and 1.813 to 1.968 ns at ff, and each removed buffer takes its sinks below the earliest sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance buffer
+     - sinks
+     - earliest sink below it at ss, ff (ns)
+     - buffer delay at ss, ff (ns)
+     - earliest after removal at ss, ff (ns)
+   * - ``clock_pad_220``
+     - 8
+     - 5.119, 1.891
+     - 0.350, 0.115
+     - 4.769, 1.776
+   * - ``clock_pad_372``
+     - 10
+     - 5.136, 1.903
+     - 0.360, 0.117
+     - 4.776, 1.786
+   * - ``clock_trim7690``
+     - 290
+     - 5.045, 1.858
+     - 0.239, 0.086
+     - 4.806, 1.772
+
+With a guard on these figures no buffer comes out, and the capturing side has 0.277 ns of room at ss and 0.104 ns at ff for ``u_link/u_calib_link/ack`` (5.081 and 1.864 ns) and less for the skid registers (5.266 and 1.919 ns). Setup would then stay at about -0.23 ns on the ack path and -0.18 ns on the skid enables after the repeaters, so both need a change in the data path: the ten-buffer chain from the router to the skid enables, and the five wire buffers between ``u_link/settings[58]`` and the calibration grid. Neither the guard on arrivals without derates nor such a data path change has been run, so the build of 9d98a87 stands with the skew miss in ``make check-targets``.
