@@ -101,7 +101,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Q2
      - A row of subfields with four east straddlers each runs at 5 records per 8 cycles.
      - medium
-     - With the fresh count the row runs at 5 per 6. Throughput states that six shots (ES, NS) or seven (EF, NF) per straddling subfield keep the full rate, and the sustained workload stays above that.
+     - With the fresh count the row runs at 5 per 6. Throughput states that six shots (ES, NS) or eight (EF, NF) per straddling subfield keep the full rate and that fewer do not. The field queues need eight because a field-start marker waits for a head. The sustained workload stays above that.
      - test=queues (stream rate: input windows of six east and six north straddlers at full rate, four east straddlers at 5 per 6); test=workload
    * - Q3
      - An idle queue body receives a far half while its clock gate is closed, so the gated enqueue register keeps the previous word and the macros write it in place of the new one. A credit reaching an idle body is lost the same way.

@@ -156,7 +156,7 @@ Registers
    * - 0x004
      - GRID
      - read, write
-     - 11:0 subfield pitch P; 21:16 subfield columns per field minus one; 29:24 subfield rows per field minus one
+     - 11:0 subfield pitch P; 21:16 subfield columns per field minus one; 29:24 subfield rows per field minus one. A write of a pitch above 4080 stores 4080, and GRID then reads back 4080, so that no cut piece (at most P + V wide, with V up to 15) exceeds the 12-bit width and height of a record.
      - 0x3F3F_0400
    * - 0x008
      - SEAM
@@ -231,7 +231,7 @@ Registers
    * - 0x040
      - LINK
      - read
-     - 0 settings transfer in flight; 1 core in reset
+     - 0 settings transfer in flight; 1 core in reset. Bit 0 is 1 from the apb_clk edge after a settings or CTRL write completes until the transfer has ended, so a read whose setup cycle follows that write's access cycle at once still reads 0.
      - 0
 
 Counters are 16 bits and stop at 0xFFFF. Unused bits read 0 and ignore writes. Reads of write-only registers return 0. An access to an address not in the table ends with ``apb_pslverr`` high and changes nothing. Writes to read-only registers are ignored without an error.
@@ -241,7 +241,7 @@ Registers marked "core" are the APB domain's copy of the core's status, refreshe
 Settings
 --------
 
-GRID, SEAM and DRIFT are the settings. A write to one of them updates the APB register and starts a transfer of all settings to the core. A settings write that arrives while a transfer is in flight waits (``apb_pready`` low) until that transfer has ended, then updates its register and starts a new transfer. A CTRL write is carried by the same transfer as a changed clear request.
+GRID, SEAM and DRIFT are the settings. A write to one of them updates the APB register and starts a transfer of all settings to the core. A settings write that arrives while a transfer is in flight waits (``apb_pready`` low) until that transfer has ended, then updates its register and starts a new transfer. A CTRL write waits in the same way. A CTRL write is carried by the same transfer as a changed clear request.
 
 Calibration grid
 ----------------
@@ -261,7 +261,7 @@ Outcomes where requests meet
    * - calibration write and a lane-1 read of the same point
      - the write waits one or more cycles; the read returns the old point
    * - APB access while ``rst_apb_n`` is asserted or its synchronizer has not released
-     - ``apb_pready`` stays low; the access completes after the reset has ended
+     - ``apb_pready`` stays low; the access completes after the reset has ended. An access that is waiting when ``rst_apb_n`` asserts is decoded again after the reset against the reset values. After an APB reset alone, core-register and CAL_DATA accesses decoded in the first two apb_clk cycles after the reset synchronizer releases end with ``apb_pslverr``, and LINK bit 1 reads 1 in that time, until the synchronized core alive has risen. A CAL_DATA write that was waiting is decoded again in the first of those cycles, so it ends with ``apb_pslverr`` and writes no point.
    * - APB access to CAL_DATA or a core register while the core is in reset
      - ends at once with ``apb_pslverr`` high; nothing is written, and reads return 0
    * - APB settings write while the core is in reset
@@ -271,7 +271,7 @@ Outcomes where requests meet
    * - APB reset during any transfer
      - a transfer that the core has not yet committed is dropped and the core keeps its last settings. A transfer that the core committed before it saw the reset completes in the core (the settings apply, or the calibration point is written)
    * - marker and queue heads
-     - an ordinary marker passes when every queue is empty, holds only pieces enqueued since the last marker passed, or shows a head in its head store that is later under the marker. A field-start marker needs the empty queue or the later head. Due heads are released and stale heads drained first. A piece in transport behind a later head, or enqueued since the last marker, does not hold an ordinary marker
+     - an ordinary marker passes when every queue is empty, holds only pieces enqueued since the last marker passed, or shows a head in its head store that is later under the marker. A field-start marker needs the empty queue or the later head. Due heads are released and stale heads drained first. A piece in transport behind a later head, or enqueued since the last marker, does not hold an ordinary marker. The north-east piece that the hold register enqueues with a field-start marker does not count as enqueued since that marker, so it holds the next marker until it has reached its head store and has left, been drained or shown a later target. When it goes to NF and the field-start marker's field row is neither the current field row nor the next one (compared in 7 bits), or the current field lies in field column 63, it is drained as stale when it reaches the head of NF and counted in STALE_FIELD bits 31:16. Otherwise it is released in its target subfield, or drained as stale if the job passes its target field
    * - one queue due for many cycles
      - it feeds one lane at one piece per cycle for as long as it holds due pieces and the lane has credits. Lane 1 takes the first due queue in the order ES, NS, EF, NF, and lane 0 a different one
    * - one lane stalled

@@ -42,7 +42,7 @@ A shot record is 64 bits. Coordinates are in address units, relative to the lowe
 Marker record
 -------------
 
-A record with shape 15 is a marker. The fracture engine sends a marker before the shots of every subfield, empty subfields included, in raster order (rows from south to north, each row from west to east). A field-start marker opens a new field, and fields follow the same raster order.
+A record with shape 15 is a marker. The fracture engine sends a marker before the shots of every subfield, empty subfields included, in raster order (rows from south to north, each row from west to east). A field-start marker opens a new field. The fields of a job are any subset of the field grid in raster order. A field row may start and end at any column, and field rows may be skipped.
 
 .. list-table::
    :header-rows: 1
@@ -66,12 +66,14 @@ A record with shape 15 is a marker. The fracture engine sends a marker before th
 
 The field column and row of a field-start marker are what the merge compares with the target field of a parked field-queue piece. On an ordinary marker they are ignored. A field-start marker also sets the subfield position, which is normally (0, 0).
 
+Pieces still parked when a field-start marker earlier in raster order than the current position S (see Merge, Position) arrives are drained as stale or released in the new job as the head-status rules give. A job that must not meet them starts after a core reset, which discards every parked piece.
+
 A shot belongs to the subfield of its lower-left corner, so it can cross only that subfield's east boundary, its north boundary, or both. The block does not check that the lower-left corner lies inside the current subfield.
 
 Grid and classification
 =======================
 
-The subfield pitch ``P`` (12 bits), the number of subfield columns ``C`` and rows ``R`` of a field (1 to 64 each) come from the settings. Subfield (c, r) covers x from c·P to (c+1)·P and y from r·P to (r+1)·P. Its east edge is ``E = (c+1)·P`` and its north edge ``N = (r+1)·P``, both taken as 17-bit values. The east edge of column C−1 is the east field edge, and the north edge of row R−1 is the north field edge.
+The subfield pitch ``P`` (12 bits, at most 4080), the number of subfield columns ``C`` and rows ``R`` of a field (1 to 64 each) come from the settings. A pitch above 4080 written to GRID is stored as 4080, because a cut piece can be P + V wide with V up to 15, and the width and height of a record are 12 bits. Subfield (c, r) covers x from c·P to (c+1)·P and y from r·P to (r+1)·P. Its east edge is ``E = (c+1)·P`` and its north edge ``N = (r+1)·P``, both taken as 17-bit values. The east edge of column C−1 is the east field edge, and the north edge of row R−1 is the north field edge.
 
 Each shot is classified against the current subfield (the one named by the last marker):
 
@@ -211,6 +213,8 @@ The overlap ``V`` (4 bits) comes from the settings. A shot straddling east with 
 
 A shot straddling north is cut at ``Y = N`` in the same way, with y and h in place of x and w. The near piece is live and goes to the merge. The far piece goes to the queue of its boundary.
 
+A shot that is not oversized and whose lower-left corner lies in its subfield has ``X − x`` and ``x + w − X`` of at most P, so no piece is wider or higher than P + V, which the pitch limit (see Grid and classification) keeps within the 12 bits of a record.
+
 Corner pieces
 -------------
 
@@ -239,6 +243,8 @@ Queues of the pieces
    * - north-east piece
      - NS; EF if only the east boundary is a field edge; NF if the north boundary is a field edge
      - (c+1, r+1); (0, r+1) of the next field east; (c+1, 0) of the next field north, or (0, 0) of the field north-east when both boundaries are field edges, with its free coordinate x taken as x − E (modulo 2^16, where E = C·P is the east field edge) so that it lies in that field
+
+A field column is 6 bits, so no job opens a field east of field column 63. An EF piece cut in field column 63 is drained as stale at the next field-start marker, because EF compares field columns in 7 bits and finds no east neighbour. The north-east piece for the field north-east of field column 63 is void, and it is drained as stale when it reaches the head of NF (see Merge, Head status). Both are counted in their queue's stale counter.
 
 Live records
 ------------
@@ -321,7 +327,7 @@ Each queue is split into a body at its macros and a head store at the merge. The
      - one transport register (ES, NS) or two (EF, NF), the last beside the head store
    * - head stores and merge
      - south band, below the calibration grid
-     - four head stores with their head slots and credit launch registers, the queue status (occupancy, full and droppable flags), the position, the old-entry counts and the epoch
+     - four head stores with their head slots and credit launch registers, the queue status (occupancy, full and droppable flags), the position, the old-entry counts, the count of NF words ahead of a void piece and the epoch
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +415,7 @@ The merge keeps three registers for each queue. They change only at the centre, 
    * - full flag
      - occupancy equals the depth. It is loaded at every edge together with the occupancy.
    * - fresh count
-     - words enqueued from the edge at which the last marker passed, that edge included. It is cleared when a marker passes and rises with every enqueue. A pop or drain lowers it too when it equals the occupancy before the edge, so that it never exceeds the occupancy
+     - the queue's fresh words (see Merge, Choice in each cycle). At the edge at which an ordinary marker passes it is loaded with the number of words enqueued at that edge (0 or 1), and at the edge at which a field-start marker passes it is cleared to 0. It rises with every later enqueue. A pop or drain lowers it too when it equals the occupancy before the edge, so that it never exceeds the occupancy
    * - droppable flag
      - set at an edge when, in the cycle that the edge ends, the queue's head was valid and later than S by the table of Merge, Head status (without regard to a waiting marker), the head was not popped or drained, and no marker passed. It is cleared at every other edge.
 
@@ -435,6 +441,8 @@ Position
 The merge keeps the current position S: the field column and row and the subfield column and row of the last marker that passed it. After reset S is subfield (0, 0) of field (0, 0). Subfields are ordered by row, then column.
 
 For EF and NF the merge also keeps an old-entry count. When a field-start marker passes, EF's count is set to EF's occupancy after that edge, which includes a north-east piece that the same marker enqueues. When a field-start marker with a new field row passes, NF's count is set in the same way. Each count falls by one with every pop or drain of its queue while it is above zero. A head is old while its queue's count is above zero.
+
+When a void piece (see Head status) is enqueued, the merge keeps the number of NF words ahead of it. The number falls by one with every pop or drain of NF, and the head of NF is the void piece when it has reached zero.
 
 Head status
 -----------
@@ -478,6 +486,10 @@ When a marker M waits at the merge, a head that would be later than S but lies b
 * Ordinary marker M: the same table with M in place of S decides stale against later, for ES, NS, old EF and old NF heads whose target field column is S's. Heads due at S stay due.
 * Field-start marker M: every ES and NS head is stale, and every old EF head. A head of EF that is not old is later if M's field is the east neighbour of S's field (same field row, field column one higher), and stale otherwise. An old NF head is stale unless M is in S's field row and the head's target field column is at least M's. An NF head that is not old is later if M is in S's field row, or in the next field row with a target field column at least M's, and stale otherwise.
 
+A north-east piece that the hold register enqueues into NF together with a field-start marker M is void when M's field row is neither the field row of S nor the next one, or when S lies in field column 63. S is here the position before M passes, and field rows are compared in 7 bits, so field row 63 is not followed by row 0. The field north-east of field column 63 would lie in column 64, which does not exist, and the 6-bit target field column of its NF word wraps to 0. A void head is stale whatever the old-entry count says, with or without a waiting marker, so it is drained when it reaches the head of NF and counted in NF's stale counter (STALE_FIELD bits 31:16). A field-start marker cannot pass while a void piece is in NF, because it waits until NF is empty or shows a later head, so NF holds at most one void piece.
+
+The NF word keeps only the target field column, and every other north-east piece enqueued with a field-start marker is judged on it by the rules above. With M in the next field row the NF old-entry count includes the piece, so it is due when M, or a later field-start marker of that row, opens (0, 0) of its target field. It is later while the position lies in an earlier field of that row, and stale when a field-start marker lies after its target field. With M in S's field row the piece is not old and stays later until a field-start marker of another field row judges it.
+
 Choice in each cycle
 --------------------
 
@@ -491,7 +503,7 @@ The router's live record L, when present, competes with the four heads. Lane ord
 
 A due head is never sent while the marker after its subfield is passing, so a piece never leaves after the marker that ends its subfield. A stale head is drained at once, so no ordering fault can block a queue for good. Every pop or drain frees a head store entry and returns a credit to the queue body (see Boundary queues, Head stores).
 
-A piece in transport to a head store is counted in its queue's occupancy from the edge at which it leaves the router. Every word enqueued since the last marker passed was cut from a shot of the current subfield S, or is a north-east piece enqueued with that marker, so its target lies after S and at or after the next subfield in raster order. An ordinary marker therefore need not see those words: it passes when every queue is empty, holds only such words, or shows a later head. Otherwise it waits while a queue that holds older words has no head in its store. A field-start marker always waits for a head, because the field queues' old-entry status decides it. The marker of s+1 cannot pass while any piece counted for s and due at s has not left. A word that the fresh rule passes and that lies before M (a marker that skips a subfield) is stale under the new S and is drained as soon as it reaches its head store.
+A piece in transport to a head store is counted in its queue's occupancy from the edge at which it leaves the router. A word is fresh when it was enqueued after the last marker passed, and so cut from a shot of the current subfield S, or when it was enqueued with that marker and the marker was an ordinary one. Its target then lies after S and at or after the next subfield in raster order. The north-east piece enqueued with a field-start marker is not fresh, because its target can be that marker's own subfield or an earlier one. The next ordinary marker waits until that piece has reached its head store and been judged (due, stale or later) like any older word. An ordinary marker need not see fresh words: it passes when every queue is empty, holds only fresh words, or shows a later head. Otherwise it waits while a queue that holds older words has no head in its store. A field-start marker always waits for a head, because the field queues' old-entry status decides it. The marker of s+1 cannot pass while any piece counted for s and due at s has not left. A word that the fresh rule passes and that lies before M (a marker that skips a subfield) is stale under the new S and is drained as soon as it reaches its head store.
 
 For example, the last shot of subfield (4,2) straddles east and leaves the router at edge e, and subfield (5,2) is empty. Marker (5,2) reaches the merge in the cycle that ends at edge e+1. ES holds one word and its fresh count is one, so the marker passes at edge e+1 although the far half is still in transport. The half is written into the head store at edge e+6 and is due, and it leaves on lane 1 at edge e+7 if lane 1 has a credit. Marker (6,2), which reaches the merge at edge e+2, finds ES holding one word that is not fresh and no head, so it waits until the half has left, and passes at edge e+8 (the half popped at e+7 is gone from the occupancy at that edge). A live record behind marker (5,2) is not held by the transport.
 
@@ -524,9 +536,9 @@ Each lane corrects every record that it carries, in four stages. Lane 0 reads th
 Grid point
 ----------
 
-A calibration point is 32 bits: offset in bits 15:0 and slope in bits 31:16, both signed. A piece cut at a vertical seam (near and far east halves, and every corner piece) reads point ``{0, y[15:8]}`` and is corrected in x. A piece cut at a horizontal seam reads ``{1, x[15:8]}`` and is corrected in y. Here x and y are the piece's own coordinates after the cut.
+A calibration point is 32 bits: offset in bits 15:0 and slope in bits 31:16, both signed. A piece cut at a vertical seam (near and far east halves, and every corner piece) reads point ``{0, y[15:8]}``, and a piece cut at a horizontal seam reads ``{1, x[15:8]}``. Here x and y are the piece's own coordinates after the cut, and for a released piece those rebuilt in its target field.
 
-The correction is ``offset + ((slope · f) >>> 8)``, with f the 8 low bits of the seam coordinate (y[7:0] or x[7:0]) as an unsigned number, the product signed and 24 bits wide, and the sum taken modulo 2^16. Corner pieces are corrected across their vertical seam only, because each record reads one point.
+The correction is ``offset + ((slope · f) >>> 8)``, with f the 8 low bits of the seam coordinate (y[7:0] or x[7:0]) as an unsigned number and the product signed and 24 bits wide. The correction is added to x (vertical seam) or y (horizontal seam), with the stage drift, modulo 2^16. Corner pieces are corrected across their vertical seam only, because each record reads one point.
 
 Interior and whole records and markers read no point.
 
@@ -630,7 +642,7 @@ Latency
 
 A shot accepted at edge e with nothing ahead of it is in stage 2 after edge e+1, reaches stage 8 at edge e+6 and the output buffer at edge e+10, and is accepted at edge e+11 if the lane is ready. Live records therefore leave 11 cycles after entry without contention, within the 16-cycle limit of the requirements. The queue bodies and head stores add no register to the live path.
 
-A live record waits longer only behind a marker that waits at the merge, that is, when a piece due before that marker's subfield has not yet left. With an ordinary marker this happens only for pieces enqueued before the previous marker passed. For example, when the last shot of (4,2) parks an east half at edge e, (5,2) is empty and a shot B of (6,2) follows marker (6,2), that marker passes at edge e+8 after the half has left on lane 1, and B leaves 17 cycles after its entry. The wait is the release of the parked half ahead of the marker, so it counts as contention, and the sustained workload keeps such subfields apart (see Throughput).
+A live record waits longer only behind a marker that waits at the merge for a parked piece. With an ordinary marker this happens only for pieces enqueued before the previous marker passed, and for a north-east piece enqueued with it when it was a field-start marker. For example, when the last shot of (4,2) parks an east half at edge e, (5,2) is empty and a shot B of (6,2) follows marker (6,2), that marker passes at edge e+8 after the half has left on lane 1, and B leaves 17 cycles after its entry. The wait is the release of the parked half ahead of the marker, so it counts as contention, and the sustained workload keeps such subfields apart (see Throughput).
 
 A parked piece that leaves the router at edge e reaches its head store at edge e+6 (ES, NS) or e+7 (EF, NF) at the earliest. A released piece popped at edge m is in stage 8 from edge m, enters the output buffer at edge m+4 and is accepted at edge m+5 at the earliest.
 
@@ -639,7 +651,9 @@ Throughput
 
 One interior or straddling shot, or marker, is accepted in each cycle while both lanes are ready, fields have at most ``TRACKER_ENTRIES − 1`` columns, and no queue head is due faster than one lane can drain it. A corner shot takes two cycles, and a tracker stall one more.
 
-A parked piece can leave no sooner than seven cycles after it is enqueued (ES, NS) or eight (EF, NF). Marker s+2 waits until every piece cut in s for s+1 has left, so a run of subfields in which every shot parks a piece keeps the full rate only when each subfield holds at least six shots (ES, NS) or seven (EF, NF). A row of subfields that each hold four east straddlers runs at five records in six cycles. The sustained workload keeps every straddling subfield above that size.
+A parked piece can leave no sooner than seven cycles after it is enqueued (ES, NS) or eight (EF, NF). Marker s+2 waits until every piece cut in s for s+1 has left, so a run of subfields in which every shot parks a piece keeps the full rate when each subfield holds at least six shots (ES, NS) or eight (EF, NF), and loses cycles with fewer. Field queues need eight because a field-start marker does not pass on the fresh count and waits for a head. With fields of one subfield whose every shot parks a piece for the next field, seven shots give 128 records in 144 cycles and eight give 144 in 144, through EF and through NF. A row of subfields that each hold four east straddlers runs at five records in six cycles.
+
+A north-east piece enqueued with a field-start marker holds the next marker until it has reached its head store and has left, been drained or shown a later target. When its queue holds no other word, that marker passes at most nine cycles after the field-start marker, so the first subfield of such a field keeps the full rate with eight shots. The sustained workload keeps every straddling subfield above these sizes.
 
 Settings and status
 ===================
@@ -694,7 +708,7 @@ Resets
 
 ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released through two-flop synchronizers on their own clocks. In test mode the synchronizers are bypassed and the reset pins act directly.
 
-While the core is in reset, ``shot_ready`` and both lane valids are low, the tracker and backing array are clear, and counters are zero. The queue bodies, enqueue launch registers, transport registers, head stores and the north-east hold register are empty, every credit count is eight, no credit is in flight, every occupancy, fresh count, tail slot and head slot is zero, and every full and droppable flag is clear. The calibration grid keeps its contents.
+While the core is in reset, ``shot_ready`` and both lane valids are low, the tracker and backing array are clear, and counters are zero. The queue bodies, enqueue launch registers, transport registers, head stores and the north-east hold register are empty, every credit count is eight, no credit is in flight, every occupancy, fresh count, tail slot and head slot is zero, no void piece is counted in NF, and every full and droppable flag is clear. The calibration grid keeps its contents.
 
 A core reset in mid-traffic discards every parked piece, including the words in transport and the credits in flight. The queue macros keep their contents, but the pointers restart at slot 0, so no old word is read before it is rewritten. The queue bodies and the head stores share the synchronized core reset and leave it at the same edge, so a credit can be neither lost nor returned twice. After the core reset ends, the core asks for settings, the APB domain sends the current settings once without software action, and ``shot_ready`` stays low until they are committed.
 

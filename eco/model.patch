@@ -12,7 +12,7 @@
    // receiver states of a crossing
    localparam logic [2:0] RECEIVE_IDLE = 3'd0;
    localparam logic [2:0] RECEIVE_CHECK1 = 3'd1;
-@@ -82,6 +87,8 @@
+@@ -85,6 +90,8 @@
      logic        field_start;
      logic        cut_east;
      logic        cut_north;
@@ -21,7 +21,7 @@
      logic        oversized;
      logic        triangle;
      logic        reserved_shape;
-@@ -203,15 +210,26 @@
+@@ -206,15 +213,26 @@
      return result;
    endfunction
  
@@ -49,7 +49,7 @@
      result = '0;
      result.data = data;
      shape = data[59:56];
-@@ -233,9 +251,14 @@
+@@ -236,9 +254,14 @@
      result.oversized = data[43:32] > settings.pitch || data[55:44] > settings.pitch;
      result.triangle = !result.oversized && shape >= 4'd1 && shape <= 4'd4 && (beyond_east || beyond_north);
      result.reserved_shape = !result.oversized && shape >= 4'd5 && shape <= 4'd14;
@@ -66,7 +66,7 @@
      end
      return result;
    endfunction
-@@ -263,6 +286,10 @@
+@@ -266,6 +289,10 @@
      logic [15:0] north_height;
      logic [3:0] east_offset;
      logic [3:0] north_offset;
@@ -77,7 +77,7 @@
      logic [5:0] column;
      logic [5:0] row;
      logic [5:0] field_column;
-@@ -298,6 +325,13 @@
+@@ -301,6 +328,13 @@
      north_height = y + h - seam_y + (north_phase ? v : 16'd0);
      east_offset = east_phase ? overlap : 4'd0;
      north_offset = north_phase ? overlap : 4'd0;
@@ -91,7 +91,7 @@
  
      if (record.marker) begin
        result.live = 1'b1;
-@@ -305,6 +339,75 @@
+@@ -308,6 +342,75 @@
        result.live_data = record.data;
        result.live_kind = PIECE_MARKER;
        result.live_seam = SEAM_NONE;
@@ -167,7 +167,7 @@
      end else if (!record.cut_east && !record.cut_north) begin
        result.live = 1'b1;
        result.live_data = record.data;
-@@ -515,6 +618,7 @@
+@@ -518,6 +621,7 @@
    // core state
  
    settings_t settings;
@@ -175,7 +175,7 @@
    logic core_alive;
    logic settings_committed;
    logic settings_commit;
-@@ -914,7 +1018,7 @@
+@@ -927,7 +1031,7 @@
        // stages 2 to 4
        if (front_shift) begin
          s4_valid <= s3_valid;
@@ -184,7 +184,7 @@
          s4_second <= 1'b0;
          s3_valid <= s2_valid;
          s3_data <= s2_data;
-@@ -1086,6 +1190,18 @@
+@@ -1102,6 +1206,18 @@
          merge_record[l].overlap = word[47];
          merge_record[l].tag = {word[47], word[46], released_kind(queue, word[45:44]), queue,
                                 head_slot[queue]};
@@ -203,7 +203,7 @@
        end
      end
    end
-@@ -1272,7 +1388,7 @@
+@@ -1288,7 +1404,7 @@
    logic event_overflow [4];
  
    always_comb begin
@@ -212,7 +212,7 @@
      automatic logic leaves = front_shift && s3_valid;
      event_oversized = leaves && leaving.oversized;
      event_triangle = leaves && leaving.triangle;
-@@ -1388,10 +1504,12 @@
+@@ -1404,10 +1520,12 @@
    logic [2:0] calibration_receive;
    logic [1:0] status_send;
    settings_link_t settings_capture;
@@ -225,7 +225,7 @@
    calib_link_t calibration_payload;
  
    logic [1:0] settings_request_meta;
-@@ -1411,6 +1529,7 @@
+@@ -1427,6 +1545,7 @@
        settings_committed <= 1'b0;
        settings <= '{pitch: 12'h400, last_column: 6'd63, last_row: 6'd63, overlap: 4'd0, dose_adjust: 4'd0,
                      drift_x: 16'd0, drift_y: 16'd0};
@@ -233,7 +233,7 @@
        last_clear <= 1'b0;
        settings_request_meta <= 2'b00;
        calibration_request_meta <= 2'b00;
-@@ -1433,6 +1552,7 @@
+@@ -1449,6 +1568,7 @@
          RECEIVE_IDLE: begin
            if (settings_request_sync) begin
              settings_capture <= settings_payload;
@@ -241,7 +241,7 @@
              settings_receive <= RECEIVE_CHECK1;
            end
          end
-@@ -1445,6 +1565,7 @@
+@@ -1461,6 +1581,7 @@
              settings_receive <= RECEIVE_IDLE;
            end else begin
              settings <= settings_capture.settings;
@@ -249,7 +249,7 @@
              last_clear <= settings_capture.clear;
              settings_committed <= 1'b1;
              settings_ack <= 1'b1;
-@@ -1531,6 +1652,7 @@
+@@ -1547,6 +1668,7 @@
    logic [5:0] grid_last_row;
    logic [3:0] seam_overlap;
    logic [3:0] seam_dose_adjust;
@@ -257,7 +257,7 @@
    logic [15:0] drift_x;
    logic [15:0] drift_y;
    logic [8:0] cal_address;
-@@ -1563,6 +1685,7 @@
+@@ -1579,6 +1701,7 @@
                                         overlap: seam_overlap, dose_adjust: seam_dose_adjust,
                                         drift_x: drift_x, drift_y: drift_y};
    assign settings_payload.clear = clear_request;
@@ -265,7 +265,7 @@
  
    logic settings_start;
    assign settings_start = settings_send == SEND_IDLE && core_alive_sync && (settings_pending || settings_wanted_sync);
-@@ -1587,7 +1710,7 @@
+@@ -1603,7 +1726,7 @@
      case (word_address)
        10'd0: read_value = ID_VALUE;
        10'd1: read_value = {2'd0, grid_last_row, 2'd0, grid_last_column, 4'd0, grid_pitch};
@@ -274,7 +274,7 @@
        10'd3: read_value = {drift_y, drift_x};
        10'd4: read_value = {23'd0, cal_address};
        10'd16: read_value = {30'd0, !core_alive_sync, settings_send != SEND_IDLE};
-@@ -1602,6 +1725,7 @@
+@@ -1618,6 +1741,7 @@
        grid_last_row <= 6'd63;
        seam_overlap <= 4'd0;
        seam_dose_adjust <= 4'd0;
@@ -282,7 +282,7 @@
        drift_x <= 16'd0;
        drift_y <= 16'd0;
        cal_address <= 9'd0;
-@@ -1698,6 +1822,7 @@
+@@ -1714,6 +1838,7 @@
              10'd2: begin
                seam_overlap <= apb_pwdata[3:0];
                seam_dose_adjust <= apb_pwdata[7:4];

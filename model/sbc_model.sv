@@ -65,6 +65,9 @@ module sbc_model
 
   localparam logic [31:0] ID_VALUE = 32'h5342_0100;
 
+  // the largest pitch whose pieces, up to P + 15 wide, fit the 12-bit size fields
+  localparam logic [11:0] PITCH_LIMIT = 12'd4080;
+
   typedef struct packed {
     logic [5:0]  column;
     logic [5:0]  row;
@@ -583,6 +586,7 @@ module sbc_model
   logic [9:0] fresh_count [4];
   logic droppable [4];
   logic [9:0] old_count [4];
+  logic void_word [512];
 
   position_t position;
   logic [3:0] merge_epoch;
@@ -691,6 +695,7 @@ module sbc_model
   logic [1:0] base_status [4];
   logic marker_waiting;
   logic marker_field_start;
+  logic void_target;
   position_t marker_position;
   logic router_has_far;
   logic [1:0] router_queue;
@@ -733,8 +738,15 @@ module sbc_model
     marker_position.field_column = marker_field_start ? s6_entry.live_data[37:32] : position.field_column;
     marker_position.field_row = marker_field_start ? s6_entry.live_data[49:44] : position.field_row;
 
+    // a north-east piece that enters NF with a field-start marker whose field row is neither the
+    // position's nor the next, or from field column 63, has no field left to open
+    void_target = position.field_column == 6'd63
+               || !(marker_position.field_row == position.field_row
+                    || {1'b0, marker_position.field_row} == {1'b0, position.field_row} + 7'd1);
+
     for (int q = 0; q < 4; q++) begin
       if (head_count[q] == 4'd0) base_status[q] = HEAD_NONE;
+      else if (q == int'(QUEUE_NF) && void_word[head_slot[q]]) base_status[q] = HEAD_STALE;
       else base_status[q] = head_status(2'(q), head_word[q][head_read[q]], old_count[q] != 10'd0, position,
                                         1'b0, 1'b0, marker_position);
     end
@@ -760,6 +772,7 @@ module sbc_model
 
     for (int q = 0; q < 4; q++) begin
       if (head_count[q] == 4'd0) status[q] = HEAD_NONE;
+      else if (q == int'(QUEUE_NF) && void_word[head_slot[q]]) status[q] = HEAD_STALE;
       else status[q] = head_status(2'(q), head_word[q][head_read[q]], old_count[q] != 10'd0, position,
                                    marker_waiting, marker_field_start, marker_position);
     end
@@ -978,6 +991,8 @@ module sbc_model
           launch_word[q] <= router_word;
           tail_slot[q] <= 9'((int'(tail_slot[q]) + 1) % depth);
         end
+        if (enqueue_here && q == int'(QUEUE_NF))
+          void_word[tail_slot[q]] <= marker_pass && marker_field_start && void_target;
 
         // body: enqueue register and macro write
         enqueue_valid[q] <= launch_valid[q];
@@ -1014,8 +1029,9 @@ module sbc_model
         // queue status
         occupancy[q] <= occupancy_next;
         full[q] <= int'(occupancy_next) == depth;
+        // the piece that a field-start marker enqueues targets that marker's subfield or an earlier one
         if (marker_pass)
-          fresh_count[q] <= {9'd0, enqueue_here};
+          fresh_count[q] <= marker_field_start ? 10'd0 : {9'd0, enqueue_here};
         else
           fresh_count[q] <= fresh_count[q] + {9'd0, enqueue_here} - {9'd0, pop[q] && fresh_count[q] == occupancy[q]};
         droppable[q] <= base_status[q] == HEAD_LATER && !pop[q] && !marker_pass;
@@ -1690,7 +1706,7 @@ module sbc_model
         if (apb_pwrite && !apb_pslverr) begin
           case (word_address)
             10'd1: begin
-              grid_pitch <= apb_pwdata[11:0];
+              grid_pitch <= apb_pwdata[11:0] > PITCH_LIMIT ? PITCH_LIMIT : apb_pwdata[11:0];
               grid_last_column <= apb_pwdata[21:16];
               grid_last_row <= apb_pwdata[29:24];
               settings_pending <= 1'b1;

@@ -29,6 +29,10 @@ module sbc_apb_regs
   input  logic           settings_wanted
 );
 
+  // the largest pitch at which a cut piece, at most P + V wide with V up to
+  // 15, still fits the record's 12-bit width and height
+  localparam logic [11:0] PITCH_LIMIT = 12'd4080;
+
   localparam logic [9:0] REG_ID = 10'd0;
   localparam logic [9:0] REG_GRID = 10'd1;
   localparam logic [9:0] REG_SEAM = 10'd2;
@@ -187,7 +191,7 @@ module sbc_apb_regs
     end else if (write) begin
       case (index)
         REG_GRID: begin
-          settings.pitch <= pwdata[11:0];
+          settings.pitch <= pwdata[11:0] > PITCH_LIMIT ? PITCH_LIMIT : pwdata[11:0];
           settings.last_column <= pwdata[21:16];
           settings.last_row <= pwdata[29:24];
         end

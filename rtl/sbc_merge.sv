@@ -40,6 +40,16 @@ module sbc_merge
   logic       old_ef;
   logic       old_nf;
 
+  // a north-east piece that the hold register enqueues into NF with a
+  // field-start marker M whose field row is neither S's nor the next, or while
+  // S lies in field column 63, has no field that the job can still open: it is
+  // void, and its queue head is drained as stale when it comes up. The count
+  // holds the NF words ahead of it, and the flag in a flop marks it at the head.
+  logic [9:0] void_ahead_nf;
+  logic       void_pending_nf;
+  logic       void_head_nf;
+  logic       void_target;
+
   logic [3:0] epoch;
 
   // waiting marker M
@@ -68,6 +78,7 @@ module sbc_merge
   assign same_field_row = marker_field_row == position_field_row;
   assign next_field_row = 7'(marker_field_row) == 7'(position_field_row) + 7'd1;
   assign east_neighbour = same_field_row && 7'(marker_field_column) == 7'(position_field_column) + 7'd1;
+  assign void_target = position_field_column == 6'd63 || !(same_field_row || next_field_row);
 
   // head status against S, and where each head lies against M
   logic [3:0] due_plain;
@@ -99,7 +110,12 @@ module sbc_merge
         before_marker[q] = old_ef && before_ordinary;
         before_field_start[q] = old_ef || !east_neighbour;
       end else if (q == int'(QUEUE_NF)) begin
-        if (!old_nf) begin
+        if (void_head_nf) begin
+          due_plain[q] = 1'b0;
+          stale_plain[q] = 1'b1;
+          before_marker[q] = 1'b1;
+          before_field_start[q] = 1'b1;
+        end else if (!old_nf) begin
           due_plain[q] = 1'b0;
           stale_plain[q] = 1'b0;
           before_marker[q] = 1'b0;
@@ -151,8 +167,9 @@ module sbc_merge
   end
 
   // marker pass
-  // Words enqueued since the last marker passed target the next subfield or
-  // later, so an ordinary marker may pass them while they are still in transport.
+  // Words enqueued since the last marker passed, other than the piece enqueued
+  // with a field-start marker, target the next subfield or later, so an
+  // ordinary marker may pass them while they are still in transport.
   logic marker_pass;
   logic heads_clear;
 
@@ -324,6 +341,22 @@ module sbc_merge
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      void_ahead_nf <= '0;
+      void_pending_nf <= 1'b0;
+      void_head_nf <= 1'b0;
+    end else if (marker_pass && field_start && enqueue[QUEUE_NF] && void_target) begin
+      void_ahead_nf <= occupancy[QUEUE_NF] - 10'(head_pop[QUEUE_NF]);
+      void_pending_nf <= 1'b1;
+      void_head_nf <= occupancy[QUEUE_NF] == 10'(head_pop[QUEUE_NF]);
+    end else if (head_pop[QUEUE_NF] && void_pending_nf) begin
+      void_ahead_nf <= void_ahead_nf - 10'd1;
+      void_pending_nf <= void_ahead_nf != 10'd0;
+      void_head_nf <= void_ahead_nf == 10'd1;
+    end
+  end
+
   // Occupancy and the full flag are an and-or of their next values, so that
   // the late enqueue and pop stay out of the carry chain. The subfield queues
   // count to 256 and keep nine bits.
@@ -360,8 +393,10 @@ module sbc_merge
         logic down;
 
         down = head_pop[q] && all_fresh[q];
+        // the north-east piece that a field-start marker enqueues targets
+        // that marker's own subfield or an earlier one, so it is not fresh
         if (marker_pass) begin
-          fresh_count[q] <= 10'(enqueue[q]);
+          fresh_count[q] <= field_start ? 10'd0 : 10'(enqueue[q]);
         end else if (enqueue[q] && !down) begin
           fresh_count[q] <= count_mask[q] & (fresh_count[q] + 10'd1);
         end else if (down && !enqueue[q]) begin
@@ -384,6 +419,9 @@ module sbc_merge
   // a passing marker sends no head, though it may see a fresh word drained
   marker_sends_nothing: assert property (@(posedge clk) !(marker_pass && (|(lane0_pick | lane1_pick))));
   enqueue_needs_room: assert property (@(posedge clk) !(enqueue_valid && queue_full[enqueue_queue]));
+  // a field-start marker waits until NF is empty or shows a later head, so a
+  // void piece has left before the next one is enqueued
+  one_void_piece: assert property (@(posedge clk) !(void_pending_nf && marker_pass && field_start && enqueue[QUEUE_NF]));
   fresh_within_occupancy: assert property (@(posedge clk) fresh_count[0] <= occupancy[0] && fresh_count[1] <= occupancy[1] && fresh_count[2] <= occupancy[2] && fresh_count[3] <= occupancy[3]);
 
 endmodule

@@ -22,6 +22,9 @@ module shrew_sbc_tb;
 
   localparam logic [31:0] IDENTIFIER = 32'h5342_0100;
 
+  // GRID stores a larger pitch as this one
+  localparam int PITCH_LIMIT = 4080;
+
   localparam int KIND_WHOLE = 0;
   localparam int KIND_NEAR = 1;
   localparam int KIND_FAR = 2;
@@ -270,7 +273,7 @@ module shrew_sbc_tb;
   endfunction
 
   function automatic string position_text(int value);
-    return $sformatf("field (%0d,%0d) subfield (%0d,%0d)", (value >> 18) & 63, (value >> 12) & 63,
+    return $sformatf("field (%0d,%0d) subfield (%0d,%0d)", value >> 18, (value >> 12) & 63,
                      (value >> 6) & 63, value & 63);
   endfunction
 
@@ -648,6 +651,8 @@ module shrew_sbc_tb;
   int released_target;
 
   function automatic void clear_released();
+    released_log.delete();
+    released_lanes.delete();
     for (int queue = 0; queue < 4; queue++) begin
       released_count[queue][0] = 0;
       released_count[queue][1] = 0;
@@ -662,6 +667,8 @@ module shrew_sbc_tb;
   int released_slot_max [4];
   int released_slot_last [4];
   int released_slot_wraps [4];
+  piece released_log [$];
+  int released_lanes [$];
 
   function automatic void note_slot(int queue, int slot);
     if (slot > released_slot_max[queue])
@@ -678,6 +685,31 @@ module shrew_sbc_tb;
     released_ones[item.queue] |= fields;
     released_zeros[item.queue] |= ~fields;
     released_target = item.target;
+    released_log.push_back(item);
+    released_lanes.push_back(lane);
+  endfunction
+
+  // lane on which a piece of a queue and kind for a target left, or -1
+  function automatic int released_lane(int queue, int kind, int target);
+    foreach (released_log[i])
+      if (released_log[i].queue == queue && released_log[i].kind == kind && released_log[i].target == target)
+        return released_lanes[i];
+    return -1;
+  endfunction
+
+  // a parked piece of a queue and kind for a target that never left
+  function automatic bit never_left(int queue, int kind, int target);
+    piece items [$];
+    case (queue)
+      QUEUE_ES: items = pending_es;
+      QUEUE_NS: items = pending_ns;
+      QUEUE_EF: items = pending_ef;
+      default: items = pending_nf;
+    endcase
+    foreach (items[i])
+      if (items[i].kind == kind && items[i].target == target)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void released_record(int lane, logic [63:0] data, logic [15:0] tag);
@@ -1248,7 +1280,7 @@ module shrew_sbc_tb;
     cfg_grid = grid;
     cfg_seam = seam;
     cfg_drift = drift;
-    cfg_pitch = int'(grid[11:0]);
+    cfg_pitch = int'(grid[11:0]) > PITCH_LIMIT ? PITCH_LIMIT : int'(grid[11:0]);
     cfg_last_column = int'(grid[21:16]);
     cfg_last_row = int'(grid[29:24]);
     cfg_overlap = int'(seam[3:0]);
@@ -1418,7 +1450,7 @@ module shrew_sbc_tb;
     apb_write(ADDR_SEAM, 32'hFFFF_FFFF);
     expect_register(ADDR_SEAM, 32'h0000_00FF, "SEAM with reserved bits written");
     apb_write(ADDR_GRID, 32'hFFFF_FFFF);
-    expect_register(ADDR_GRID, 32'h3F3F_0FFF, "GRID with unused bits written");
+    expect_register(ADDR_GRID, 32'h3F3F_0FF0, "GRID with every bit written");
     // back to back, each setup cycle right after the last access cycle
     apb_access(1'b1, ADDR_CAL_ADDR, 32'hFFFF_FFFF, value, error, 1'b0);
     apb_access(1'b0, ADDR_CAL_ADDR, 32'd0, value, error, 1'b1);
@@ -1900,10 +1932,31 @@ module shrew_sbc_tb;
     end
   endtask
 
+  task automatic test_corners();
+    reset_both();
+
+    // a north-east piece that enters NF with the marker of its own subfield
+    clear_released();
+    run_case("field_start");
+    if (released_lane(QUEUE_NF, KIND_NE, position(1, 1, 0, 0)) < 0)
+      fail("corners: the north-east piece for field (1,1) did not leave in its subfield");
+    clear_status();
+
+    run_case("corners");
+  endtask
+
   task automatic test_fields();
     string names [4];
     names = '{"ES", "NS", "EF", "NF"};
     reset_both();
+
+    // a north-east piece for a field row that the job skips
+    clear_released();
+    run_case("row_skip");
+    if (!never_left(QUEUE_NF, KIND_NE, position(2, 1, 0, 0)))
+      fail("fields: the north-east piece for field (2,1) was not drained from NF");
+    clear_status();
+
     run_case("fields");
 
     // coordinates, sizes and doses over their whole range in every queue and on both lanes
@@ -1921,6 +1974,17 @@ module shrew_sbc_tb;
   endtask
 
   task automatic test_errors();
+    reset_both();
+
+    // a pitch above the limit, so that no piece outgrows the 12-bit width and height
+    run_case("width");
+    expect_register(ADDR_GRID, 32'h0F0F_0FF0, "GRID after a write of pitch 4095");
+    apb_write(ADDR_GRID, 32'h0F0F_0FF1);
+    expect_register(ADDR_GRID, 32'h0F0F_0FF0, "GRID after a write of pitch 4081");
+    apb_write(ADDR_GRID, 32'h0F0F_0FEF);
+    expect_register(ADDR_GRID, 32'h0F0F_0FEF, "GRID after a write of pitch 4079");
+    clear_status();
+
     reset_both();
     check_registers();
     run_case("errors");
@@ -2605,10 +2669,7 @@ module shrew_sbc_tb;
       "workload": test_workload();
       "random": test_random(stall, $test$plusargs("calibrate"));
       "barrier": test_barrier();
-      "corners": begin
-        reset_both();
-        run_case("corners");
-      end
+      "corners": test_corners();
       "empty": begin
         reset_both();
         run_case("empty");

@@ -19,6 +19,12 @@ OVERFLOW_SUBFIELD, OVERFLOW_FIELD, STALE_SUBFIELD, STALE_FIELD, TRACKER = 0x02C,
 # empty field queue has reached the head store when a field-start marker arrives
 REFILL_CYCLES = 7
 
+# GRID stores a larger pitch as this one
+PITCH_LIMIT = 4080
+
+# outcome of one seam under the sliver threshold
+CUT, FOLD_NEAR, FOLD_FAR = range(3)
+
 
 def shot(x, y, w, h, shape=0, dose=0):
     return (dose & 15) << 60 | (shape & 15) << 56 | (h & 0xFFF) << 44 | (w & 0xFFF) << 32 | (y & 0xFFFF) << 16 | (x & 0xFFFF)
@@ -33,6 +39,16 @@ def marker(column, row, field=None):
 
 def saturated(count):
     return min(count, 0xFFFF)
+
+
+# widths on either side of a line, modulo 2^12; a tie stays on the near side
+def seam_outcome(near, far, threshold):
+    near, far = near & 0xFFF, far & 0xFFF
+    if near >= threshold and far >= threshold:
+        return CUT
+    if far < threshold and far <= near:
+        return FOLD_NEAR
+    return FOLD_FAR
 
 
 class Tracker:
@@ -98,10 +114,11 @@ class Tracker:
 
 
 class Piece:
-    def __init__(self, queue, target):
+    def __init__(self, queue, target, void=False):
         self.queue = queue
         self.target = target
         self.old = False
+        self.void = void
 
 
 def order(target):
@@ -127,11 +144,13 @@ class Reference:
         self.pitch = 1024
         self.last_column = 63
         self.last_row = 63
+        self.threshold = 0
 
-    def settings(self, pitch, columns, rows):
-        self.pitch = pitch
+    def settings(self, pitch, columns, rows, threshold=0):
+        self.pitch = min(pitch, PITCH_LIMIT)
         self.last_column = columns - 1
         self.last_row = rows - 1
+        self.threshold = threshold
 
     def later(self, queue, item, position):
         target = item.target
@@ -147,7 +166,7 @@ class Reference:
 
     # A full queue whose head is due holds the router until a lane has taken the head, so the
     # piece then takes the freed slot.
-    def enqueue(self, queue, target):
+    def enqueue(self, queue, target, void=False):
         if len(self.pending[queue]) >= DEPTH[queue]:
             head = self.pending[queue][0]
             if self.due(queue, head, self.merge):
@@ -155,7 +174,7 @@ class Reference:
             elif self.later(queue, head, self.merge):
                 self.drops[queue] += 1
                 return
-        self.pending[queue].append(Piece(queue, target))
+        self.pending[queue].append(Piece(queue, target, void))
 
     def due(self, queue, item, position):
         if queue in (EF, NF) and not item.old:
@@ -164,6 +183,8 @@ class Reference:
 
     def stale_under(self, queue, item, position, waiting, field_start):
         target = item.target
+        if item.void:
+            return True
         if not field_start:
             if queue in (ES, NS) or (queue == EF and item.old) or (queue == NF and item.old and target[0] == position[0]):
                 return order(target) < order(waiting)
@@ -233,27 +254,38 @@ class Reference:
             north_target = (field_column, field_row, column, row + 1)
         east_queue = EF if east_field_edge else ES
         north_queue = NF if north_field_edge else NS
+        if north_field_edge:
+            if east_field_edge:
+                corner = (NF, (field_column + 1, field_row + 1, 0, 0))
+            else:
+                corner = (NF, (field_column, field_row + 1, column + 1, 0))
+        elif east_field_edge:
+            corner = (EF, (field_column + 1, field_row, 0, row + 1))
+        else:
+            corner = (NS, (field_column, field_row, column + 1, row + 1))
+
+        # a seam folded near is not cut, and one folded far moves the whole shot across its line
+        east_outcome = seam_outcome(east - x, x + w - east, self.threshold) if crosses_east else FOLD_NEAR
+        north_outcome = seam_outcome(north - y, y + h - north, self.threshold) if crosses_north else FOLD_NEAR
+        crosses_east = east_outcome == CUT
+        crosses_north = north_outcome == CUT
         stall = 0
         if crosses_east:
             stall += self.tracker.cut(("vertical", column), y, y + h & 0xFFFF)
         if crosses_north:
             stall += self.tracker.cut(("north", row), x, x + w & 0xFFFF)
+        if east_outcome == FOLD_FAR or north_outcome == FOLD_FAR:
+            if east_outcome == FOLD_FAR and north_outcome != FOLD_FAR:
+                self.enqueue(east_queue, east_target)
+            if north_outcome == FOLD_FAR and east_outcome != FOLD_FAR:
+                self.enqueue(north_queue, north_target)
+            if crosses_east or crosses_north or east_outcome == north_outcome == FOLD_FAR:
+                self.hold_piece(corner)
+            return stall
         if crosses_east and crosses_north:
             self.enqueue(north_queue, north_target)
             self.enqueue(east_queue, east_target)
-            if north_field_edge:
-                if east_field_edge:
-                    corner = (NF, (field_column + 1, field_row + 1, 0, 0))
-                else:
-                    corner = (NF, (field_column, field_row + 1, column + 1, 0))
-            elif east_field_edge:
-                corner = (EF, (field_column + 1, field_row, 0, row + 1))
-            else:
-                corner = (NS, (field_column, field_row, column + 1, row + 1))
-            if self.hold is None:
-                self.hold = corner
-            else:
-                self.second_corner += 1
+            self.hold_piece(corner)
             return stall + 1
         if crosses_east:
             self.enqueue(east_queue, east_target)
@@ -261,13 +293,24 @@ class Reference:
             self.enqueue(north_queue, north_target)
         return stall
 
+    def hold_piece(self, held):
+        if self.hold is None:
+            self.hold = held
+        else:
+            self.second_corner += 1
+
+    # A north-east piece that enters NF with a field-start marker whose field row is neither the
+    # current one nor the next, or from field column 63, is void: it has no field left to open.
     def marker(self, value):
         self.markers += 1
-        if self.hold is not None:
-            self.enqueue(*self.hold)
-            self.hold = None
         field_start = bool(value >> 60 & 1)
         column, row = value & 63, value >> 16 & 63
+        if self.hold is not None:
+            queue, target = self.hold
+            marker_row = value >> 44 & 63
+            void = field_start and queue == NF and (self.merge[0] == 63 or marker_row not in (self.merge[1], self.merge[1] + 1))
+            self.enqueue(queue, target, void)
+            self.hold = None
         if field_start:
             self.field = (value >> 32 & 63, value >> 44 & 63)
             self.tracker.clear()
@@ -296,13 +339,13 @@ class Case:
     def control(self, code, value=0):
         self.lines.append((code, value))
 
-    def settings(self, pitch, columns, rows, overlap, dose_adjust=0, drift_x=0, drift_y=0):
+    def settings(self, pitch, columns, rows, overlap, dose_adjust=0, drift_x=0, drift_y=0, threshold=0):
         self.control(GRID, (rows - 1) << 24 | (columns - 1) << 16 | pitch)
-        self.control(SEAM, (dose_adjust & 15) << 4 | overlap)
+        self.control(SEAM, threshold << 8 | (dose_adjust & 15) << 4 | overlap)
         self.control(DRIFT, (drift_y & 0xFFFF) << 16 | drift_x & 0xFFFF)
         self.control(APPLY)
-        self.reference.settings(pitch, columns, rows)
-        self.pitch = pitch
+        self.reference.settings(pitch, columns, rows, threshold)
+        self.pitch = self.reference.pitch
         self.columns = columns
         self.rows = rows
 
@@ -839,7 +882,7 @@ def barrier():
 # then takes north field pieces while the next marker waits.
 def coordinates():
     case = Case("coordinates")
-    pitch, size = 4095, 16
+    pitch, size = PITCH_LIMIT, 16
     case.settings(pitch, size, size, 15, -6, 0x1357, -0x2468)
     shots = Shots(case, 12, size_max=pitch)
     rng = shots.random
@@ -1158,6 +1201,106 @@ def full():
     case.write()
 
 
+def expect_stale(case, stale):
+    if case.reference.stale != stale:
+        raise SystemExit(f"{case.name}: stale drains {case.reference.stale}, expected {stale}")
+
+
+# A corner in the last subfield of field (0,0) leaves its north-east piece in the hold register, and
+# F(1,1) enqueues it into NF for its own subfield. The job never opens fields (1,0) and (0,1), so
+# the south-east and north-west pieces are stale, and the north-east piece must leave after F(1,1)
+# and before the marker of (1,0).
+def field_start():
+    case = Case("field_start")
+    case.settings(100, 2, 2, 3, 2)
+    for field in ((0, 0), (1, 1)):
+        for column, row in raster(2, 2):
+            case.marker(column, row, field if column == 0 and row == 0 else None)
+        if field == (0, 0):
+            case.shot(190, 190, 20, 20, 0, 5)
+    case.marker(0, 0, (0, 5))
+    expect_stale(case, [0, 0, 1, 1])
+    case.write()
+
+
+# The same corner in field (1,0), after which the job skips field row 1. F(0,2) enqueues the
+# north-east piece for field (2,1), which is drained with the other pieces of the skipped row.
+def row_skip():
+    case = Case("row_skip")
+    case.settings(100, 2, 2, 3, 2)
+    for field in ((0, 0), (1, 0), (0, 2), (1, 2), (2, 2)):
+        for column, row in raster(2, 2):
+            case.marker(column, row, field if column == 0 and row == 0 else None)
+        if field == (1, 0):
+            case.shot(190, 190, 20, 20, 0, 5)
+    case.marker(0, 0, (0, 5))
+    expect_stale(case, [0, 0, 1, 2])
+    case.write()
+
+
+# A pitch above the limit is stored as the limit, so a shot 4095 wide is oversized and leaves whole.
+# At the limit a cut piece is at most 4094 units wide or high, and such pieces are cut on both lines.
+def width():
+    case = Case("width")
+    case.settings(4095, 16, 16, 15, 1)
+    case.marker(0, 0, (0, 0))
+    case.shot(1, 10, 4095, 20, 0, 3)
+    case.shot(1, 30, 4080, 20, 0, 4)
+    case.shot(4079, 50, 4080, 20, 0, 5)
+    case.shot(4079, 70, 4080, 20, 0, 6)
+    case.shot(100, 1, 20, 4080, 0, 7)
+    case.shot(120, 4079, 20, 4080, 0, 8)
+    case.marker(1, 0)
+    case.marker(0, 1)
+    if case.reference.oversized != 1:
+        raise SystemExit("width: the shot 4095 wide must be oversized")
+    case.write()
+
+
+# The job of field_start() at threshold 8, with a corner shot that folds far on both seams, so the
+# whole shot waits in the hold register and must leave in subfield (0,0) of field (1,1).
+def sliver_start():
+    case = Case("sliver_start")
+    case.settings(100, 2, 2, 3, 2, threshold=8)
+    for field in ((0, 0), (1, 1)):
+        for column, row in raster(2, 2):
+            case.marker(column, row, field if column == 0 and row == 0 else None)
+        if field == (0, 0):
+            case.shot(195, 195, 50, 50, 0, 5)
+    case.marker(0, 0, (0, 5))
+    expect_stale(case, [0, 0, 0, 0])
+    case.write()
+
+
+# Fields (0,0) to (63,0) and then field row 1. A west sliver in the north-east subfield of field
+# (63,0) sends its north piece through the hold register for the field north-east of it, which no
+# job can open, so the piece is drained from NF like the two EF pieces for the field east of it.
+# A north half for subfield (0,0) of field (0,1) waits in NF ahead of the piece, so the piece comes
+# to the head in that subfield, where a target field column that wraps to 0 would make it due.
+def last_column():
+    case = Case("last_column")
+    case.settings(100, 2, 2, 3, 0, threshold=8)
+    shots = Shots(case, 26, size_max=20)
+    for field_column in range(64):
+        for column, row in raster(2, 2):
+            case.marker(column, row, (field_column, 0) if column == 0 and row == 0 else None)
+            if field_column == 0 and (column, row) == (0, 1):
+                case.shot(20, 190, 20, 20, 0, 2)
+            if field_column == 63 and (column, row) == (1, 0):
+                case.shot(190, 10, 20, 20, 0, 1)
+            if field_column == 63 and (column, row) == (1, 1):
+                case.shot(195, 150, 20, 100, 0, 1)
+    for field_column in range(2):
+        for column, row in raster(2, 2):
+            case.marker(column, row, (field_column, 1) if column == 0 and row == 0 else None)
+            if field_column == 0 and (column, row) == (0, 0):
+                for _ in range(10):
+                    case.record(shots.interior(0, 0))
+    case.marker(0, 0, (0, 5))
+    expect_stale(case, [0, 0, 2, 1])
+    case.write()
+
+
 if __name__ == "__main__":
     workload()
     corners()
@@ -1172,3 +1315,8 @@ if __name__ == "__main__":
     transport()
     slots()
     full()
+    field_start()
+    row_skip()
+    width()
+    sliver_start()
+    last_column()
