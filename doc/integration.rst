@@ -279,7 +279,9 @@ Modes, scan and resets
      - scan_en = 0, test_mode = 0
    * - scan shift
      - shrew_sbc_shift.sdc
-     - scan_en = 1, test_mode = 1
+     - test_mode = 1
+
+Scan shift mode leaves scan_en free, so its tree to every scan flop and clock gate is timed against its budget, for setup at ss and hold at ff, together with the shift and capture paths.
 
 The block has nine scan chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on core_clk and bit 8 on apb_clk, 10,395 flops in all. Each ``scan_out`` is gated with ``test_mode``, so it stays low in functional mode. While scan_en is high every SRAM's chip selects are held off.
 
