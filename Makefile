@@ -3,7 +3,7 @@ CONFIG := signoff/shrew_sbc.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all lint bench function ci ci-function ci-flow early signoff clean
+.PHONY: all lint bench function ci ci-function ci-flow early base-signoff signoff clean
 
 all: place
 
@@ -27,6 +27,10 @@ bench:
 
 function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# every check of the sign-off on the final gds
+base-signoff: $(FLOW_BUILD)/6_final.gds
+	signoff run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 
 # constraints and taps on the design placed through global placement
 early: $(BUILD)/flow/3_2_stitch.odb

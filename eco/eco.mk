@@ -77,10 +77,10 @@ $(ECO_FLOW)/delta.v: eco/synth.tcl $(ECO_DELTA_FILES)
 # its own folder
 ECO_BASE_DB ?= 5_6_mend.odb
 
-$(ECO_FLOW)/views: $(BASE_FLOW)/views
+$(ECO_FLOW)/views: $(foreach sram,$(SRAMS),$(BASE_FLOW)/views/$(sram).lef $(BASE_FLOW)/views/$(sram).lib)
 	@mkdir -p $(ECO_FLOW)
 	rm -rf $@
-	cp -r $< $@
+	cp -r $(BASE_FLOW)/views $@
 
 $(ECO_FLOW)/5_6_mend.odb: $(ECO_FLOW)/delta.v eco/eco.tcl $(STAGE_INPUTS) $(BASE_FLOW)/$(ECO_BASE_DB) | $(ECO_FLOW)/views
 	FLOW_BUILD=$(BASE_FLOW) BASE_FLOW=$(BASE_FLOW) ECO_BASE_DB=$(ECO_BASE_DB) ECO_FLOW=$(ECO_FLOW) \
@@ -123,9 +123,28 @@ eco-gds: $(ECO_FLOW)/6_final.gds
 # ECO's netlist
 ECO_RESYNTH ?= $(ECO_BUILD)/flow
 
-eco-synth: $(ECO_RTL)/patched
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_RESYNTH) SBC_RTL_FILES="$(ECO_RTL_FILES)"
+eco-synth: $(ECO_RESYNTH)/synth/shrew_sbc.v
 
-# every check of the revision's sign-off on the ECO's gds
-eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_RTL)/patched $(ECO_MODEL)/patched $(ECO_BENCH)/patched
-	$(ECO_SIGNOFF) -D resynth=$(ECO_RESYNTH) --out $(BUILD)/signoff/sliver-full
+# the make started here has the flow's own rule for the same file, so this
+# one stays out of it
+ifneq ($(FLOW_BUILD),$(ECO_RESYNTH))
+$(ECO_RESYNTH)/synth/shrew_sbc.v: $(ECO_RTL)/patched flow/config.mk flow/synth.tcl $(CONSTRAINTS)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_RESYNTH) SBC_RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+# every check of the revision's sign-off on the ECO's gds, with the base's
+# final database as the start of the frozen checks
+eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_RESYNTH)/synth/shrew_sbc.v $(BASE_FLOW)/6_final.odb \
+	$(ECO_RTL)/patched $(ECO_MODEL)/patched $(ECO_BENCH)/patched
+	$(ECO_SIGNOFF) -D resynth=$(ECO_RESYNTH) --out $(BUILD)/signoff/sliver-full $(SIGNOFF_FLAGS)
+
+# the project's own checks on the ECO's netlist and database, whose scan
+# chains the ECO edits, with the start utilization taken from the resynthesis
+ECO_CHECKS := eco-check-scan eco-check-scan-bad eco-check-four-state eco-check-four-state-bad eco-check-targets eco-check-targets-bad
+
+.PHONY: $(ECO_CHECKS)
+
+$(ECO_CHECKS):
+	$(MAKE) --no-print-directory $(@:eco-%=%) NETLIST=$(ECO_FLOW)/6_final.v NETCHECK=$(ECO_BUILD)/netcheck \
+	  TARGET_DB=$(ECO_FLOW)/6_final.odb TARGET_SPEF=$(ECO_FLOW)/6_final TARGET_SYNTH=$(ECO_RESYNTH)/synth/1_synth.odb \
+	  TARGET_OUT=$(ECO_BUILD)/targets

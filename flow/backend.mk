@@ -89,16 +89,19 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/6_final.gds flow/routed_picture.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd picture=$@ -rd width=1200 \
 	  -r flow/routed_picture.py
 
-# the whole build from synthesis to gds, then every check of the sign-off and
-# the project's own checks of the final netlist and database, each run
-# whatever the others give; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-SIGNOFF_OWN := check-scan check-scan-bad check-four-state check-four-state-bad check-targets check-targets-bad
+# the base from synthesis to gds, then the sign-off of both revisions and the
+# project's own checks of both final netlists and databases, each run whatever
+# the others give. eco-signoff builds the ECO and the resynthesis that it reads.
+# Each step is a make of its own, so make -n lists the steps without running
+# them. SIGNOFF_FLAGS=--record renews the rows of both revisions in
+# runs/signoff.csv.
+SIGNOFF_OWN := check-scan check-scan-bad check-four-state check-four-state-bad check-targets check-targets-bad \
+	eco-check-scan eco-check-scan-bad eco-check-four-state eco-check-four-state-bad eco-check-targets eco-check-targets-bad
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds
 	@failed=0; \
-	signoff run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(SIGNOFF_OWN); do \
+	for step in base-signoff eco-signoff $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
-	echo "$$failed of $$(( $(words $(SIGNOFF_OWN)) + 1 )) sign-off steps failed"; \
+	echo "$$failed of $$(( $(words $(SIGNOFF_OWN)) + 2 )) sign-off steps failed"; \
 	test $$failed -eq 0

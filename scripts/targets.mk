@@ -2,7 +2,7 @@ TARGET_DB ?= $(FLOW_BUILD)/6_final.odb
 TARGET_SPEF ?= $(FLOW_BUILD)/6_final
 TARGET_SYNTH ?= $(FLOW_BUILD)/synth/1_synth.odb
 TARGET_PLAN ?= doc/plan.rst
-TARGET_OUT ?= build/targets
+TARGET_OUT ?= $(BUILD)/targets
 TARGET_THREADS ?= 3
 TARGET_CASE ?= tests/cases/targets_shot_valid_south.tcl
 
