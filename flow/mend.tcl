@@ -596,6 +596,26 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 4
   }
 }
 
+# The paths to an endpoint are enumerated a few at a time, and OpenSTA's five
+# to the ack of the calibration link on the build of f709a0b left out the one
+# through u_lane1/wire5188 (-0.235 ns through its output). Every buffer pair
+# within the gap is therefore also judged by the setup slack at the first
+# buffer's output.
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [dict exists $candidates [$inst getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $planned_nets [$net getName]]} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} continue
+  lassign [$inst getLocation] x1 y1
+  lassign [[[lindex $loads 0] getInst] getLocation] x2 y2
+  if {abs($x1 - $x2) + abs($y1 - $y2) > $pair_gap * $units} continue
+  set pin [sta_pin [$inst getName]/X]
+  if {[get_property $pin slack_max] < $skew_target} {
+    dict set candidates [$inst getName] [list $pin [[[lindex $loads 0] getInst] getName]]
+  }
+}
+
 # the hold slack is read after the walk over the paths' points, since the
 # search for it leaves those points stale (the timer stopped on an index out
 # of range when it was read within the walk)

@@ -381,6 +381,15 @@ foreach {line name} $antenna_nets {
   }
 }
 
+# The hold repair that follows stopped on EST-0104 (inconsistent parasitics
+# state) after the sizing steps and the tie moves of a clean build, so the
+# estimates are made again and the extraction read over them, which every net
+# of this round still matches.
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build/${from}_$corner.spef
+}
+
 set ::env(ROUTE_ITERATIONS) 32
 set ::env(ANTENNA_ROUTE_ITERATIONS) 32
 set hold_setup_margin 0.05
