@@ -545,6 +545,16 @@ proc take_by_seam {net mapping {inverse {}} {partial 0}} {
     set output [$inst findITerm [expr {[regexp {inv} $master] ? "Y" : "X"}]]
     set seams [seams_below [$output getNet]]
     if {![llength $seams]} continue
+    # a search for some seams passes over cells that serve none of them, and
+    # goes through a cell that serves others as well
+    if {$partial} {
+      set wanted [lmap seam $seams {expr {[dict exists $mapping $seam] ? $seam : [continue]}}]
+      if {![llength $wanted]} continue
+      if {[llength $wanted] < [llength $seams]} {
+        incr taken [take_by_seam [$output getNet] $mapping $inverse $partial]
+        continue
+      }
+    }
     if {[regexp {inv} $master]} {
       if {!$inside || $partial} {
         error "[plain_name $inst] inverts the overlap where the delta does not expect it"
