@@ -82,3 +82,10 @@ from = ["rst_apb_n"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
 reason = "the APB reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+# shift mode holds test_mode, which bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_apb_n", "rst_core_n"]
+modes = ["shift"]
+reason = "in test mode each reset pin acts directly on its flops, and the tester holds both resets steady while it shifts and captures"
