@@ -385,23 +385,28 @@ module sbc_merge
     end
   end
 
+  // The fresh count is an and-or of its next values, as the occupancy is, so
+  // that the late marker pass, enqueue and pop stay out of the carry chain.
+  // The north-east piece that a field-start marker enqueues is judged as an
+  // old word, so that marker's pass clears the count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_count <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         logic down;
+        logic up;
+        logic fall;
+        logic keep;
 
         down = head_pop[q] && all_fresh[q];
-        // the north-east piece that a field-start marker enqueues targets
-        // that marker's own subfield or an earlier one, so it is not fresh
-        if (marker_pass) begin
-          fresh_count[q] <= field_start ? 10'd0 : 10'(enqueue[q]);
-        end else if (enqueue[q] && !down) begin
-          fresh_count[q] <= count_mask[q] & (fresh_count[q] + 10'd1);
-        end else if (down && !enqueue[q]) begin
-          fresh_count[q] <= count_mask[q] & (fresh_count[q] - 10'd1);
-        end
+        up = !marker_pass && enqueue[q] && !down;
+        fall = !marker_pass && down && !enqueue[q];
+        keep = !marker_pass && !up && !fall;
+        fresh_count[q] <= 10'(marker_pass && !field_start && enqueue[q])
+                        | ({10{up}} & count_mask[q] & (fresh_count[q] + 10'd1))
+                        | ({10{fall}} & count_mask[q] & (fresh_count[q] - 10'd1))
+                        | ({10{keep}} & fresh_count[q]);
       end
     end
   end
