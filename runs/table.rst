@@ -433,6 +433,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 251 after ten iterations of the stage
      - none in sign-off's routing, DRC and LVS checks; no antenna net
      - 761,493 in sign-off
+   * - the merge and GRID repairs, every stage from an empty build folder, commit ced934d (runs/repair_build.rst)
+     - 52,199 cells, 32 entries
+     - make gds and the sign-off's steps, ``SIGNOFF FAIL``
+     - -0.925 extracted, sign-off (49 endpoints of the fresh counts)
+     - -20.57
+     - +0.031 at ff, sign-off
+     - 275 in the first global route
+     - one open clock trunk net and one antenna net in sign-off; DRC clean
+     - 762,110 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
