@@ -72,4 +72,4 @@ The open trunk net also fails lvs and parasitics. The stage that opened it was n
 
 The project's own checks: scan shift through nine chains (10,159 flops) and four-state pass, and each ``-bad`` target sees its check fail. ``make check-targets`` passes 22 of 24 targets and misses core_clk insertion at ss (5.584 ns against 5.5) and skew at ss (0.517 ns against 0.5), after the mend stage gave 73 registers their clock later.
 
-The ECO of the sliver-merge revision adds 238 cells and removes 26 (``make eco-count``). Its sign-off ran without bench, coverage and mutants, and again for the timing checks with a2f1d19. It fails setup at ss (-2.823 ns, 221 endpoints), slew and capacitance at every corner (416, 142 and 82 pins of slew at ss, tt and ff), and the base's open net; drc, antenna, power, ir, gatesim and goals had not ended when this record was written. On its netlist scan shift (10,175 flops), four-state and ``eco-check-scan-bad`` pass, ``eco-check-four-state-bad`` fails because its reset-synchronizer case does not make the ECO's netlist fail, and ``eco-check-targets`` had not run.
+The ECO of the sliver-merge revision adds 238 cells and removes 26 (``make eco-count``). Its sign-off ran without bench, coverage and mutants, and again for the timing checks with a2f1d19. It fails setup at ss (-2.823 ns, 221 endpoints), slew and capacitance at every corner (416, 142 and 82 pins of slew at ss, tt and ff), the base's open net and 28 antenna nets, and passes drc. Its design, gatesim, power, ir and goals checks failed on the missing patched model of the revision (build/eco/model), which ``make eco-signoff`` builds and the direct run did not, and were not run again. On its netlist scan shift (10,175 flops), four-state, ``eco-check-scan-bad`` and ``eco-check-targets-bad`` pass. ``eco-check-four-state-bad`` fails because its reset-synchronizer case does not make the ECO's netlist fail, and ``eco-check-targets`` misses core_clk insertion (5.620 ns) and skew (0.544 ns) at ss.
