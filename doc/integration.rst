@@ -370,7 +370,7 @@ The views describe a database that fails sign-off. The open items, each with its
 * electrical: slew on 145 pins at ss and the calibration grid's dout1 load;
 * the project's targets: tracker loop slack 0.637 ns against its 1 ns reserve, and the IR share above.
 
-The current layout is the build of commit ced934d, the first with the merge and GRID repairs and with scan_en timed in shift mode (README, runs/repair_build.rst). Its sign-off fails on setup at ss (-0.925 ns on 49 endpoints of the merge's fresh counts), an open clock trunk net, one antenna net and the slew of five clock pins, and ``make check-targets`` finds core_clk insertion 5.584 ns and skew 0.517 ns at ss. Hold is +0.031 ns at ff in both modes, and the scan-enable tree has 14.147 ns of setup slack at ss and +0.122 ns of hold at ff. ``make views`` was not run on it, so the views and the other figures of these notes are still those of the integration build. A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
+The current layout is the build of commit ced934d, the first with the merge and GRID repairs and with scan_en timed in shift mode (README, runs/repair_build.rst). Its sign-off fails on setup at ss (-0.925 ns on 49 endpoints of the merge's fresh counts), an open clock trunk net, one antenna net and the slew of five clock pins, and ``make check-targets`` finds core_clk insertion 5.584 ns and skew 0.517 ns at ss. Hold is +0.031 ns at ff in both modes. In shift mode setup misses by 22.471 ns where the crossing bound between the clocks takes scan_en's arrival against apb_clk into core registers; with that arrival kept to its own domain the scan-enable tree has 14.147 ns of setup slack at ss and +0.122 ns of hold at ff. ``make views`` was not run on it, so the views and the other figures of these notes are still those of the integration build. A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 

@@ -61,7 +61,7 @@ Sign-off
 * setup in shift mode at every corner, -22.471 ns at ss on 10,187 endpoints. scan_en has an input delay against each clock, and the crossing bound of 12.195 ns between the clocks took its 22.5 ns arrival against apb_clk into every core register's scan enable;
 * crossings, with 1379 unlisted crossings from the reset pins in shift mode, where test mode bypasses the reset synchronizers.
 
-Commit a2f1d19 keeps each arrival of scan_en to its own clock's domain and lists the bypassed resets for shift mode. With it, the crossings, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions checks ran again on the same database (``--only``, into ``build/signoff/base-timing``): crossings passes, shift mode meets setup and hold at every corner, and the scan-enable tree has 14.147 ns of setup slack at ss (the clock gate of u_queue_ef) and +0.122 ns of hold at ff in a query of the same constraints. What stays open::
+Commit a2f1d19 kept each arrival of scan_en to its own clock's domain with two false paths and listed the bypassed resets for shift mode. With it, the crossings, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions checks ran again on the same database (``--only``, into ``build/signoff/base-timing``): crossings passes, shift mode meets setup and hold at every corner, and the scan-enable tree has 14.147 ns of setup slack at ss (the clock gate of u_queue_ef) and +0.122 ns of hold at ff in a query of the same constraints. The false paths were taken out again: signoff's early run on the placed database found that they match no path in any mode and that the crossings from scan_en were then unbounded, and a ``set_max_delay`` of 50 ns in their place breaks the sdc check's bound of 12.195 ns. The shift-mode setup miss of -22.471 ns therefore stands, with the crossing entry kept. What stays open besides::
 
   fail setup/func/ss_100C_1v60: -0.92519 ns, u_head_ef/head_word[55] to u_merge/fresh_count[28]; 49 of 26759 endpoints miss
   fail opens: core_trunk_north_half_1_net (core_trunk_north_quarter_2/A on li1 at 3223.463 1054.315 um does not reach core_trunk_north_quarter_3/A)
