@@ -128,7 +128,7 @@ eco-synth: $(ECO_RESYNTH)/synth/shrew_sbc.v
 # the make started here has the flow's own rule for the same file, so this
 # one stays out of it
 ifneq ($(FLOW_BUILD),$(ECO_RESYNTH))
-$(ECO_RESYNTH)/synth/shrew_sbc.v: $(ECO_RTL)/patched flow/config.mk flow/synth.tcl $(CONSTRAINTS)
+$(ECO_RESYNTH)/synth/shrew_sbc.v: $(ECO_RTL)/patched flow/config.mk flow/synth.tcl $(FLOW_CONSTRAINTS)
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_RESYNTH) SBC_RTL_FILES="$(ECO_RTL_FILES)"
 endif
 

@@ -34,7 +34,7 @@ STAGE_THREADS_5_6_mend := 10
 # the final database timed one mode at a time, as sign-off times it
 TIMING_MODES := func shift
 TIMING_LOGS := $(foreach mode,$(TIMING_MODES),$(FLOW_BUILD)/logs/6_timing_$(mode).log)
-$(FLOW_BUILD)/logs/6_timing_%.log: $(FLOW_BUILD)/6_final.odb flow/timing.tcl $(STAGE_INPUTS)
+$(FLOW_BUILD)/logs/6_timing_%.log: $(FLOW_BUILD)/6_final.odb flow/timing.tcl $(STAGE_INPUTS) $(CONSTRAINTS)
 	TIMING_MODE=$* openroad -threads $(THREADS) -no_init -exit flow/timing.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
 	mv $@.new $@
 

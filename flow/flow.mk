@@ -11,6 +11,9 @@ export TMPDIR := /tmp
 
 OPENROAD_RUN := openroad -threads $(THREADS) -no_init -exit
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+# the layout reads the flow SDC and the two files that it sources; the
+# sign-off modes' SDC files enter only the timing reports and the views
+FLOW_CONSTRAINTS := constraints/shrew_sbc_flow.sdc constraints/shrew_sbc_clocks.sdc constraints/shrew_sbc_ports.sdc
 
 .PHONY: sram-views synth floorplan gplace place picture check-floorplan check-placed check-floorplan-bad FORCE
 FORCE:
@@ -46,7 +49,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	LOG_DIR=$(abspath $(SYNTH_DIR)/logs) REPORTS_DIR=$(abspath $(SYNTH_DIR)/reports) \
 	OBJECTS_DIR=$(abspath $(SYNTH_DIR)/objects) NUM_CORES=$(THREADS)
 
-$(SYNTH_DIR)/inputs.sha: $(SBC_RTL_FILES) flow/config.mk flow/synth.tcl $(CONSTRAINTS) $(VIEW_FILES) FORCE
+$(SYNTH_DIR)/inputs.sha: $(SBC_RTL_FILES) flow/config.mk flow/synth.tcl $(FLOW_CONSTRAINTS) $(VIEW_FILES) FORCE
 	$(call input_hash)
 
 $(SYNTH_DIR)/shrew_sbc.v: $(SYNTH_DIR)/inputs.sha
@@ -58,7 +61,7 @@ $(SYNTH_DIR)/shrew_sbc.v: $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_DIR)/shrew_sbc.v
 
 # own stages in openroad, each from the database of the one before
-STAGE_INPUTS := flow/open.tcl flow/repair.tcl $(CONSTRAINTS) $(VIEW_FILES)
+STAGE_INPUTS := flow/open.tcl flow/repair.tcl $(FLOW_CONSTRAINTS) $(VIEW_FILES)
 
 # stage, script, previous stage; STAGE_THREADS_<stage> pins a stage's thread
 # count apart from THREADS

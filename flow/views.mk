@@ -43,7 +43,7 @@ $(HANDOFF)/shrew_sbc.lef $(HANDOFF)/shrew_sbc.v $(HANDOFF)/shrew_sbc_pg.v &: $(H
 	@mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD_RUN) flow/abstract.tcl > $(FLOW_BUILD)/logs/handoff_abstract.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_abstract.log; exit 1; }
 
-$(HANDOFF)/shrew_sbc_%.sdc: $(HANDOFF_SOURCE)/6_final.odb flow/handoff_sdc.tcl $(STAGE_INPUTS)
+$(HANDOFF)/shrew_sbc_%.sdc: $(HANDOFF_SOURCE)/6_final.odb flow/handoff_sdc.tcl $(STAGE_INPUTS) $(CONSTRAINTS)
 	@mkdir -p $(@D) $(FLOW_BUILD)/logs
 	HANDOFF_MODE=$* $(OPENROAD_RUN) flow/handoff_sdc.tcl > $(FLOW_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_sdc_$*.log; exit 1; }
 
