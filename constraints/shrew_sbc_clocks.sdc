@@ -17,14 +17,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 # their view
 set_max_transition 0.75 [current_design]
 
-# settings cross from apb_clk by a request and acknowledge handshake, and the
-# payload is held while the request is high
-set_max_delay 12.195 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Paths between the clocks are bounded by one core_clk period of the mode:
+# 12.195 ns in functional mode, 50 ns in shift mode, where scan_en and
+# test_mode have an input delay against each clock and their arrival against
+# one clock reaches the other clock's registers.
+# Settings cross from apb_clk by a request and acknowledge handshake, and the
+# payload is held while the request is high.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # the held payload needs no hold check
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # status crosses back from core_clk by the same handshake
-set_max_delay 12.195 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # the held status needs no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
