@@ -201,7 +201,16 @@ foreach gate $gates {
       lappend member_xs $member_x
       lappend member_ys $member_y
     }
-    set tap_net [place_buffer $name [median $member_xs] [median $member_ys] $driver_net]
+    set tap_x [median $member_xs]
+    set tap_y [median $member_ys]
+    # A column whose registers lie far from the gate gets a repeater halfway:
+    # head_ef's south column 3 lay 1,967 um from its gate, and the one wire
+    # from its driver reached 0.770 ns of slew at ss after routing.
+    set feed $driver_net
+    if {abs($tap_x - $x) + abs($tap_y - $y) > 1200 * $dbu} {
+      set feed [place_buffer ${name}_repeater [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}] $driver_net]
+    }
+    set tap_net [place_buffer $name $tap_x $tap_y $feed]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $tap_net

@@ -166,14 +166,20 @@ foreach name $named {
   }
 }
 
-# The clock trunk keeps the wires that the routing stage gave it, but loses
-# its non-default rule here: the global route drops the rule where it is
-# congested (GRT-0273), and with the rule still on the nets the repair's
-# detailed routing left 16 trunk nets open, which also bent the hold figures.
-# Without it one trunk net was left open (runs/pin_access.rst).
+# The clock trunk loses its non-default rule here: the global route drops the
+# rule where it is congested (GRT-0273), and with the rule still on the nets
+# the repair's detailed routing left 16 trunk nets open, which also bent the
+# hold figures (runs/pin_access.rst). A wire kept without its rule is read
+# back at the default width, and the one from core_trunk_north_half_1 no
+# longer reached core_trunk_north_quarter_2/A in two runs, so each such net
+# is routed again at the default rule.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "[$net getName] routed again without its non-default rule"
+    }
   }
 }
 
