@@ -281,11 +281,11 @@ Modes, scan and resets
      - shrew_sbc_shift.sdc
      - test_mode = 1
 
-Scan shift mode leaves scan_en free, so its tree to every scan flop and clock gate is timed against its budget, for setup at ss and hold at ff, together with the shift and capture paths.
+Scan shift mode leaves scan_en free, so its tree to every scan flop and clock gate is timed against its budget, for setup at ss and hold at ff, together with the shift and capture paths. scan_en has an input delay against each clock, so its arrival against one clock reaches the other clock's registers as a path between the clocks, which is bounded by one core_clk period of the mode: 50 ns in shift mode.
 
 The block has nine scan chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on core_clk and bit 8 on apb_clk, 10,395 flops in all. Each ``scan_out`` is gated with ``test_mode``, so it stays low in functional mode. While scan_en is high every SRAM's chip selects are held off.
 
-``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released through two-flop synchronizers on their own clocks. Their paths are bounded by a maximum delay of 12.195 ns that ignores clock latency, and their hold is not checked, so they need no input delay. In test mode the synchronizers are bypassed and the pins act directly on the flops. The clock crossings inside the block are bounded the same way, and the SDC lists no other exception.
+``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released through two-flop synchronizers on their own clocks. Their paths are bounded by a maximum delay of 12.195 ns that ignores clock latency, and their hold is not checked, so they need no input delay. In test mode the synchronizers are bypassed and the pins act directly on the flops. The paths between the clocks are bounded the same way, by one core_clk period of the mode (12.195 ns in functional mode, 50 ns in shift mode), and the SDC lists no other exception.
 
 Macros
 ======

@@ -89,19 +89,33 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/6_final.gds flow/routed_picture.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd picture=$@ -rd width=1200 \
 	  -r flow/routed_picture.py
 
-# the base from synthesis to gds, then the sign-off of both revisions and the
-# project's own checks of both final netlists and databases, each run whatever
-# the others give. eco-signoff builds the ECO and the resynthesis that it reads.
-# Each step is a make of its own, so make -n lists the steps without running
-# them. SIGNOFF_FLAGS=--record renews the rows of both revisions in
-# runs/signoff.csv.
-SIGNOFF_OWN := check-scan check-scan-bad check-four-state check-four-state-bad check-targets check-targets-bad \
-	eco-check-scan eco-check-scan-bad eco-check-four-state eco-check-four-state-bad eco-check-targets eco-check-targets-bad
+# make signoff: the base from synthesis to gds, the ECO's layout and gds, and
+# the revision's resynthesis are built first. Four steps then run as makes of
+# their own, side by side under make -j (make -j4 signoff): the sign-off of
+# each revision, and the base's and the ECO's own checks of their final
+# netlists and databases, each group one check after the other, so that a
+# failing check stops none of the others. SIGNOFF_FLAGS=--record renews the
+# rows of both revisions in runs/signoff.csv.
+OWN_BASE := check-scan check-scan-bad check-four-state check-four-state-bad check-targets check-targets-bad
+OWN_ECO := $(OWN_BASE:%=eco-%)
+SIGNOFF_STEPS := base-signoff eco-signoff own-base own-eco
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/6_final.gds
+
+define own_checks
 	@failed=0; \
-	for step in base-signoff eco-signoff $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
+	for step in $(1); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "$(2): $$step FAILED"; }; \
 	done; \
-	echo "$$failed of $$(( $(words $(SIGNOFF_OWN)) + 2 )) sign-off steps failed"; \
+	echo "$(2): $$failed of $(words $(1)) checks failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: own-base own-eco
+own-base:
+	$(call own_checks,$(OWN_BASE),own-base)
+own-eco:
+	$(call own_checks,$(OWN_ECO),own-eco)
+
+signoff: $(FLOW_BUILD)/6_final.gds $(ECO_FLOW)/6_final.gds $(ECO_RESYNTH)/synth/shrew_sbc.v
+	@$(MAKE) --no-print-directory -k --output-sync=target $(SIGNOFF_STEPS) && echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed" \
+	  || { echo "signoff: a step failed, see above"; exit 1; }
