@@ -10,6 +10,14 @@ set db [ord::get_db]
 # again around the new cells
 remove_fillers
 
+# the pins of every routed base net, so that a net that only gains pins keeps
+# its wire (below)
+set base_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set base_pins [$net getName] [lmap iterm [$net getITerms] {$iterm getName}]
+}
+
 # the global router follows every edit from here, with the routing stage's
 # layer adjustments
 set_global_routing_layer_adjustment met1 0.45
@@ -810,17 +818,60 @@ proc next_size {master} {
   }
   return ""
 }
+# A base cell whose net gained new sinks takes its next drive strength in the
+# same way, but only where the larger cell fits into free sites beside it, so
+# that it moves no cell and adds none; its nets are then routed again.
+proc gained_pins {net} {
+  global base_pins
+  if {![dict exists $base_pins [$net getName]]} {
+    return 0
+  }
+  set before [dict get $base_pins [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getName] ni $before} {
+      return 1
+    }
+  }
+  return 0
+}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+}
+proc fits_in_place {inst master} {
+  global row_cells
+  set box [$inst getBBox]
+  set x_max [expr {[$box xMin] + [$master getWidth]}]
+  set y_max [expr {[$box yMin] + [$master getHeight]}]
+  foreach {y cells} $row_cells {
+    if {$y >= $y_max} continue
+    foreach cell $cells {
+      lassign $cell other_min other_max other_top other
+      if {$other eq $inst || $other_top <= [$box yMin]} continue
+      if {$other_min < $x_max && $other_max > [$box xMin]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set resized {}
+set resized_base {}
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
   set weak {}
+  set weak_base {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {[dict exists $new_cells [$inst getName]]} {
         dict set weak [$inst getName] $inst
+      } elseif {[gained_pins [[sta::sta_to_db_pin $driver] getNet]]} {
+        dict set weak_base [$inst getName] $inst
       }
     }
   }
@@ -832,10 +883,17 @@ for {set round 0} {$round < 4} {incr round} {
     dict set resized $name [$next getName]
     incr changed
   }
-  puts "sizing round $round: [dict size $weak] new drivers over a limit, $changed resized"
+  dict for {name inst} $weak_base {
+    set next [next_size [[$inst getMaster] getName]]
+    if {$next eq "" || ![fits_in_place $inst $next]} continue
+    $inst swapMaster $next
+    dict set resized_base $name [$next getName]
+    incr changed
+  }
+  puts "sizing round $round: [dict size $weak] new and [dict size $weak_base] base drivers over a limit, $changed resized"
   if {$changed == 0} break
 }
-puts "[dict size $resized] new cells resized"
+puts "[dict size $resized] new cells and [dict size $resized_base] base cells resized"
 tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
 puts "[llength [regexp -all -inline {\(VIOLATED\)} $text]] pins over a slew or capacitance limit at placement estimates"
 
@@ -1000,28 +1058,53 @@ foreach inst $added {
 foreach name [dict keys $touched] {
   dict set rerouted $name 1
 }
+# a base cell that took a larger size has new pin shapes
+set reshaped [dict create]
+foreach name [dict keys $resized_base] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] 1
+      dict set reshaped [$net getName] 1
+    }
+  }
+}
 
 # The base's repair stage left clock trunk nets open under their non-default
 # rule, and the detailed route stopped on them after its fourth pass
 # (DRT-0206, pins not visited). Every net with the rule loses it and its
 # wires, and is routed again with the others.
 set trunk 0
+set without_rule [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     dict set rerouted [$net getName] 1
+    dict set without_rule [$net getName] 1
     incr trunk
   }
 }
 puts "$trunk nets lose their non-default rule"
+# A base net that only gains pins keeps its wire, and the router adds the
+# branches to the new pins. Routed again from nothing, the APB nets that the
+# delta's decode taps left the corner under the NF macro, whose channel the
+# rest of the base fills, and came back round the macro: net8 took 2.6 mm of
+# wire for 0.2 mm of half-perimeter on the base of ced934d, and those nets
+# broke the slew limit by up to 3.6 ns. A net that lost a pin is routed again,
+# since its wire still reaches that pin.
+set kept 0
 foreach name [dict keys $rerouted] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set pins [lmap iterm [$net getITerms] {$iterm getName}]
+  if {![dict exists $without_rule $name] && ![dict exists $reshaped $name] && [dict exists $base_pins $name] && ![llength [lmap pin [dict get $base_pins $name] {expr {$pin in $pins ? [continue] : $pin}}]]} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental -allow_congestion
-puts "[dict size $rerouted] nets routed again"
+puts "[dict size $rerouted] nets routed again, $kept of them from the wires that they keep"
 
 # The base database still has routing violations at the turned queue macros,
 # so the router cannot end clean on it. In the repair stage that builds it the
