@@ -22,8 +22,8 @@ FORCE:
 # file keeps its date while the content stays the same
 define input_hash
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' | sha256sum > $$new; \
+	  cmp -s $$new $@ && rm -f $$new || mv $$new $@
 endef
 
 # run-time sram views
