@@ -109,6 +109,17 @@ Views of the build of f5e3d22
 
 The clock-to-output is within 1 ps of that of the build of 854d626.
 
+Views of the build of 2850f8a
+-----------------------------
+
+``make views THREADS=4`` on the build of commit 2850f8a (runs/repair_layout.rst) wrote every view in about five minutes and passed the target's own checks::
+
+   views: clk_core to lane0_valid 6.966 ns in build/flow/handoff/shrew_sbc_ss.lib
+   views: clk_core to lane0_valid 3.855 ns in build/flow/handoff/shrew_sbc_tt.lib
+   views: clk_core to lane0_valid 2.502 ns in build/flow/handoff/shrew_sbc_ff.lib
+
+The clock-to-output is 0.166 ns later at ss than on the build of f5e3d22.
+
 Not checked
 -----------
 

@@ -442,6 +442,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 275 in the first global route
      - one open clock trunk net and one antenna net in sign-off; DRC clean
      - 762,110 in sign-off
+   * - the fresh counts' and-or form, new routing of nets whose rule the repair takes off, repeaters on far gated clock columns, commit 2850f8a from an empty build folder (runs/repair_layout.rst)
+     - 52,593 cells, 32 entries
+     - make gds and make base-signoff, ``SIGNOFF FAIL`` on setup and on six pending rows that no longer fail
+     - -0.197 extracted, sign-off (78 endpoints behind one head word)
+     - -6.40
+     - +0.020 at ff, sign-off
+     - 837 in the first global route
+     - none in sign-off's routing, DRC and LVS checks; no antenna net
+     - 770,421 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
