@@ -4,7 +4,7 @@ shrew-sbc integration notes
 
 ``shrew_sbc`` is handed to chip integration as one hardened block, a strip of 5,161.165 by 1,162.480 um that lies between the fracture engine to the north and the deflection sequencer to the south. Its signals use met1 to met4, and its supply pins are met5 straps across the whole strip. Ports and registers are specified in the interface description (doc/interface.rst), and the floorplan and clocking in the specification (doc/plan.rst).
 
-The block is not signed off. Every view below comes from the integration build (``make signoff`` on commit 7e6a2d1, runs/integration_build.rst), whose open items are listed under Status. Figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46 (runs/handoff_views.rst).
+The block is not signed off. Its current layout is the build of commit 2850f8a (runs/repair_layout.rst), and ``make views THREADS=4`` on that build wrote every view below and passed its own checks (runs/handoff_views.rst). The figures in the tables come from the integration build (``make signoff`` on commit 7e6a2d1, runs/integration_build.rst) unless a row names another build; figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46. They were not measured again on the build of 2850f8a and will differ where the floorplan changes below enter.
 
 Views
 =====
@@ -348,29 +348,24 @@ Revisions
      - database
      - views
    * - base
-     - integration build (commit 7e6a2d1), not signed off
-     - all of the above
+     - build of commit 2850f8a, not signed off
+     - all of the above, from ``make views`` on that build
    * - sliver-merge
-     - none
+     - ECO on the mend-stage database of the build of 2850f8a, not signed off
      - none
 
-The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 237 cells to the base of commit e5f8e19 and moves none, against the 250 that the change may add or move, but its database fails its own sign-off (setup, slew, capacitance and antenna on its own cells), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
+The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 238 cells to the base of commit 2850f8a and moves none, against the 250 that the change may add or move, but its database fails its own sign-off (setup, slew, capacitance and antenna on its own cells, eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
 
 Status
 ======
 
-The views describe a database that fails sign-off. The open items, each with its figure in signoff/pending, are these:
+The views describe a database that fails sign-off. Its open items are these, the first two with a row in signoff/pending:
 
-* routing: 11,003 violations of the technology LEF's rules after the capped detailed routing, most of them in the tracker's band over the calibration grid;
-* antennas: 63 nets over the antenna rule;
-* DRC: 2,335 violations of the kit's deck in the GDS;
-* LVS: 504 shorts;
-* setup: -0.936 ns at ss in functional mode (40 endpoints), and hold -0.095 ns at tt and -0.053 ns at ff on four scan paths;
-* clocks: core_clk skew 0.912 ns and insertion 5.677 ns at ss against 0.5 and 5.5, skew 0.312 ns at ff against 0.2, and clock slew on 4 pins;
-* electrical: slew on 145 pins at ss and the calibration grid's dout1 load;
-* the project's targets: tracker loop slack 0.637 ns against its 1 ns reserve, and the IR share above.
+* setup: -0.197 ns at ss in functional mode on 78 endpoints behind one EF head word;
+* sdc: the locked bound of 12.195 ns between the clocks, which shift mode's constraints hold at 50 ns, one core_clk period of that mode;
+* the project's targets: core_clk insertion 5.630 ns and skew 0.598 ns at ss against 5.5 and 0.5.
 
-The current layout is the build of commit ced934d, the first with the merge and GRID repairs and with scan_en timed in shift mode (README, runs/repair_build.rst). Its sign-off fails on setup at ss (-0.925 ns on 49 endpoints of the merge's fresh counts), an open clock trunk net, one antenna net and the slew of five clock pins, and ``make check-targets`` finds core_clk insertion 5.584 ns and skew 0.517 ns at ss. Hold is +0.031 ns at ff in both modes. In shift mode setup misses by 22.471 ns where the crossing bound between the clocks takes scan_en's arrival against apb_clk into core registers; with that arrival kept to its own domain the scan-enable tree has 14.147 ns of setup slack at ss and +0.122 ns of hold at ff. ``make views`` was not run on it, so the views and the other figures of these notes are still those of the integration build. A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
+Hold is +0.020 ns at ff in both modes, shift mode meets setup with +5.238 ns at ss, and routing, DRC, LVS and antenna find no fault (README, runs/repair_layout.rst). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 

@@ -102,6 +102,6 @@ All 78 endpoints start at ``u_head_ef/head_word[54]``: the head stores' words an
 
 Each buffer drives only the next, so the chain is about 1.1 ns of delay at ss with no load to isolate. The hold slack through it is 1.38 ns at ff (a query of the functional constraints on the final database and its extraction), of which the chain gives 0.28 ns. The first five paths of the setup report all pass the chain. No stage takes such chains out; the repair rounds' setup repair only adds and sizes.
 
-The removed rows were replaced in signoff/pending by the one setup row and the sdc rows, and routing, antenna, lvs, parasitics, slack, electrical, corners and sdc ran again on the same database with that list (``signoff run --only``, into build/signoff/recheck).
+The removed rows were replaced in signoff/pending by the one setup row and the sdc rows, and routing, antenna, lvs, parasitics, slack, electrical, corners and sdc ran again on the same database with that list (``signoff run --only``, into build/signoff/recheck): ``SIGNOFF PARTIAL shrew_sbc (not signed off): 7 passed; open: slack, sdc``. No full run was made with the new list, so the base's verdict over all checks with it is not on record; the full run's other 22 checks passed on the same database.
 
 The project's own checks on the build: scan shift through nine chains (10,161 flops), four-state, and their ``-bad`` targets pass. ``make check-targets`` passes 22 of 24: core_clk insertion at ss is 5.630 ns (against 5.5) and skew at ss 0.598 ns (against 0.5); at ff 2.043 and 0.191 ns pass, and the tracker loop keeps 1.220 ns against its 1 ns reserve.
