@@ -486,7 +486,9 @@ When a marker M waits at the merge, a head that would be later than S but lies b
 * Ordinary marker M: the same table with M in place of S decides stale against later, for ES, NS, old EF and old NF heads whose target field column is S's. Heads due at S stay due.
 * Field-start marker M: every ES and NS head is stale, and every old EF head. A head of EF that is not old is later if M's field is the east neighbour of S's field (same field row, field column one higher), and stale otherwise. An old NF head is stale unless M is in S's field row and the head's target field column is at least M's. An NF head that is not old is later if M is in S's field row, or in the next field row with a target field column at least M's, and stale otherwise.
 
-A north-east piece that the hold register enqueues into NF together with a field-start marker M is void when M's field row is neither the field row of S nor the next one, or when S lies in field column 63. S is here the position before M passes, and field rows are compared in 7 bits, so field row 63 is not followed by row 0. The field north-east of field column 63 would lie in column 64, which does not exist, and the 6-bit target field column of its NF word wraps to 0. A void head is stale whatever the old-entry count says, with or without a waiting marker, so it is drained when it reaches the head of NF and counted in NF's stale counter (STALE_FIELD bits 31:16). A field-start marker cannot pass while a void piece is in NF, because it waits until NF is empty or shows a later head, so NF holds at most one void piece.
+A north-east piece that the hold register enqueues into NF together with a field-start marker M is void when M's field row is neither the field row of S nor the next one, or when S lies in field column 63. S is here the position before M passes, and field rows are compared in 7 bits, so field row 63 is not followed by row 0. The field north-east of field column 63 would lie in column 64, which does not exist, and the 6-bit target field column of its NF word wraps to 0. A void head is stale whatever the old-entry count says, with or without a waiting marker, so it is drained when it reaches the head of NF and counted in NF's stale counter (STALE_FIELD bits 31:16).
+
+A void piece that is enqueued with a marker whose field row is neither S's nor the next enters an empty NF, because every NF head is stale under that marker. One that is enqueued with a marker of the next field row while S lies in field column 63 enters NF behind the words for that row. The field-start markers of that row can pass over those words and enqueue further north-east pieces behind the void piece. These pieces are not void, because their marker lies in S's field row at a later column. A marker that would make a second piece void lies in a field row after that of the words ahead of the pending void piece. Every old NF head is stale under such a marker. It therefore waits until the void piece has been drained, and NF holds at most one void piece.
 
 The NF word keeps only the target field column, and every other north-east piece enqueued with a field-start marker is judged on it by the rules above. With M in the next field row the NF old-entry count includes the piece, so it is due when M, or a later field-start marker of that row, opens (0, 0) of its target field. It is later while the position lies in an earlier field of that row, and stale when a field-start marker lies after its target field. With M in S's field row the piece is not old and stays later until a field-start marker of another field row judges it.
 

@@ -424,9 +424,10 @@ module sbc_merge
   // a passing marker sends no head, though it may see a fresh word drained
   marker_sends_nothing: assert property (@(posedge clk) !(marker_pass && (|(lane0_pick | lane1_pick))));
   enqueue_needs_room: assert property (@(posedge clk) !(enqueue_valid && queue_full[enqueue_queue]));
-  // a field-start marker waits until NF is empty or shows a later head, so a
-  // void piece has left before the next one is enqueued
-  one_void_piece: assert property (@(posedge clk) !(void_pending_nf && marker_pass && field_start && enqueue[QUEUE_NF]));
+  // the void count tracks one piece: a field-start marker that would make a
+  // second NF piece void lies in a field row after the words ahead of the
+  // pending one, so it waits until that piece has been drained
+  one_void_piece: assert property (@(posedge clk) !(void_pending_nf && marker_pass && field_start && enqueue[QUEUE_NF] && void_target));
   fresh_within_occupancy: assert property (@(posedge clk) fresh_count[0] <= occupancy[0] && fresh_count[1] <= occupancy[1] && fresh_count[2] <= occupancy[2] && fresh_count[3] <= occupancy[3]);
 
 endmodule

@@ -712,6 +712,32 @@ module shrew_sbc_tb;
     return 1'b0;
   endfunction
 
+  // whether the marker barrier lets a piece for a target leave on a lane now
+  function automatic bit leaves_in_order(int lane, int target);
+    if (lane == 0)
+      return target == last_marker_position;
+    return target == marker_before_edge || (marker_this_edge && target == last_marker_position);
+  endfunction
+
+  // Pieces cut alike in different fields have the same data and kind, so a released record is
+  // matched first against the parked pieces that may leave now, and only then against the rest.
+  function automatic int find_parked(int lane, int queue, int kind, logic [63:0] data);
+    piece items [$];
+    case (queue)
+      QUEUE_ES: items = pending_es;
+      QUEUE_NS: items = pending_ns;
+      QUEUE_EF: items = pending_ef;
+      default: items = pending_nf;
+    endcase
+    foreach (items[i])
+      if (items[i].kind == kind && leaves_in_order(lane, items[i].target) && data_matches(items[i], data))
+        return i;
+    foreach (items[i])
+      if (items[i].kind == kind && data_matches(items[i], data))
+        return i;
+    return -1;
+  endfunction
+
   function automatic void released_record(int lane, logic [63:0] data, logic [15:0] tag);
     int queue;
     int kind;
@@ -719,13 +745,7 @@ module shrew_sbc_tb;
     piece item;
     queue = int'(tag[10:9]);
     kind = int'(tag[13:11]);
-    index = -1;
-    case (queue)
-      QUEUE_ES: foreach (pending_es[i]) if (index < 0 && pending_es[i].kind == kind && data_matches(pending_es[i], data)) index = i;
-      QUEUE_NS: foreach (pending_ns[i]) if (index < 0 && pending_ns[i].kind == kind && data_matches(pending_ns[i], data)) index = i;
-      QUEUE_EF: foreach (pending_ef[i]) if (index < 0 && pending_ef[i].kind == kind && data_matches(pending_ef[i], data)) index = i;
-      default: foreach (pending_nf[i]) if (index < 0 && pending_nf[i].kind == kind && data_matches(pending_nf[i], data)) index = i;
-    endcase
+    index = find_parked(lane, queue, kind, data);
     if (index < 0) begin
       fail($sformatf("lane %0d released piece data %h tag %h matches no parked piece of queue %0d", lane, data, tag, queue));
       return;
@@ -1949,6 +1969,17 @@ module shrew_sbc_tb;
     string names [4];
     names = '{"ES", "NS", "EF", "NF"};
     reset_both();
+
+    // north-east pieces enqueued behind a void one
+    clear_released();
+    run_case("void_behind");
+    if (!never_left(QUEUE_NF, KIND_NE, position(64, 1, 0, 0)))
+      fail("fields: the void north-east piece for field (64,1) was not drained from NF");
+    if (released_lane(QUEUE_NF, KIND_NE, position(63, 1, 0, 0)) < 0 || released_lane(QUEUE_NF, KIND_NW, position(63, 1, 0, 0)) < 0)
+      fail("fields: the two NF pieces ahead of the void piece did not leave in field (63,1)");
+    if (released_lane(QUEUE_NF, KIND_NE, position(63, 2, 0, 0)) < 0)
+      fail("fields: the north-east piece enqueued behind the void piece did not leave in field (63,2)");
+    clear_status();
 
     // a north-east piece for a field row that the job skips
     clear_released();

@@ -1238,6 +1238,33 @@ def row_skip():
     case.write()
 
 
+# Fields of one subfield with a corner in each of (62,0), (63,0) and (62,1). The north-east piece
+# from field (63,0) enters NF void with F(62,1), behind three words of field row 1. F(63,1) passes
+# while two of them still wait ahead of it, and enqueues the north-east piece from field (62,1),
+# which is not void and must leave after F(63,2). The void piece is drained, and so is the
+# north-west piece for field (62,2), which the job skips.
+def void_behind():
+    case = Case("void_behind")
+    case.settings(100, 1, 1, 3, 2)
+
+    def interior():
+        for x in range(10, 20):
+            case.shot(x, 10, 5, 5, 0, 1)
+
+    for field in ((62, 0), (63, 0), (62, 1)):
+        case.marker(0, 0, field)
+        interior()
+        case.shot(90, 90, 20, 20, 0, 5)
+    interior()
+    case.marker(0, 0, (63, 1))
+    interior()
+    case.marker(0, 0, (63, 2))
+    interior()
+    case.marker(0, 0, (0, 5))
+    expect_stale(case, [0, 0, 1, 2])
+    case.write()
+
+
 # A pitch above the limit is stored as the limit, so a shot 4095 wide is oversized and leaves whole.
 # At the limit a cut piece is at most 4094 units wide or high, and such pieces are cut on both lines.
 def width():
@@ -1317,6 +1344,7 @@ if __name__ == "__main__":
     full()
     field_start()
     row_skip()
+    void_behind()
     width()
     sliver_start()
     last_column()
