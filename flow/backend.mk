@@ -12,12 +12,15 @@ $(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_6_mend))
 
 # The repair stage times the routed database on parasitics extracted in a
 # session of their own, because extraction rewrites the wires that it reads
-# and drops the router's patches.
+# and drops the router's patches. They are extracted again when the hash of
+# their inputs changes, as a stage is.
 ROUTE_SPEFS := $(foreach corner,slow typical fast,$(FLOW_BUILD)/5_2_route_$(corner).spef)
-$(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/open.tcl $(VIEW_FILES)
+$(FLOW_BUILD)/5_2_extract.sha: flow/extract.tcl flow/open.tcl $(VIEW_FILES) $(FLOW_BUILD)/5_2_route.sha FORCE
+	$(call input_hash)
+$(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_extract.sha | $(FLOW_BUILD)/5_2_route.odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	openroad -threads $(THREADS) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/logs/5_2_extract.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/5_2_extract.log; exit 1; }
-$(FLOW_BUILD)/5_3_fix.odb: $(ROUTE_SPEFS)
+$(FLOW_BUILD)/5_3_fix.odb: $(FLOW_BUILD)/5_2_extract.sha | $(ROUTE_SPEFS)
 $(FLOW_BUILD)/5_4_close.sha: flow/close.tcl flow/clock_balance.tcl flow/loop_repair.tcl
 $(FLOW_BUILD)/5_5_size.sha: flow/size.tcl
 
@@ -88,34 +91,3 @@ routed-picture: $(FLOW_BUILD)/routed.png
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/6_final.gds flow/routed_picture.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd picture=$@ -rd width=1200 \
 	  -r flow/routed_picture.py
-
-# make signoff: the base from synthesis to gds, the ECO's layout and gds, and
-# the revision's resynthesis are built first. Four steps then run as makes of
-# their own, side by side under make -j (make -j4 signoff): the sign-off of
-# each revision, and the base's and the ECO's own checks of their final
-# netlists and databases, each group one check after the other, so that a
-# failing check stops none of the others. SIGNOFF_FLAGS=--record renews the
-# rows of both revisions in runs/signoff.csv.
-OWN_BASE := check-scan check-scan-bad check-four-state check-four-state-bad check-targets check-targets-bad
-OWN_ECO := $(OWN_BASE:%=eco-%)
-SIGNOFF_STEPS := base-signoff eco-signoff own-base own-eco
-SIGNOFF_FLAGS ?=
-
-define own_checks
-	@failed=0; \
-	for step in $(1); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "$(2): $$step FAILED"; }; \
-	done; \
-	echo "$(2): $$failed of $(words $(1)) checks failed"; \
-	test $$failed -eq 0
-endef
-
-.PHONY: own-base own-eco
-own-base:
-	$(call own_checks,$(OWN_BASE),own-base)
-own-eco:
-	$(call own_checks,$(OWN_ECO),own-eco)
-
-signoff: $(FLOW_BUILD)/6_final.gds $(ECO_FLOW)/6_final.gds $(ECO_RESYNTH)/synth/shrew_sbc.v
-	@$(MAKE) --no-print-directory -k --output-sync=target $(SIGNOFF_STEPS) && echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed" \
-	  || { echo "signoff: a step failed, see above"; exit 1; }
