@@ -972,6 +972,8 @@ A third round (5_5_size) changes cells in place and adds no buffer to a data net
 
 A last stage (5_6_mend) mends what the third round cannot reach by sizing. Its clock steps keep the tree inside its window as the clock targets above judge it, without the constraints' derates: a balance buffer above a late launching register takes a faster clock buffer, or comes out, only by a step that keeps every sink below it above the earliest sink at ss and ff, and a late capturing register takes a clock buffer of its own only while it stays below the latest sink. A register bank's enable that repair built as a chain of four or more buffers on a near-failing path is built again as a tree: the register pins in groups of at most eight, a buffer at the centre of each group and of each group of buffers above, the top buffer beside the enable's driver, and any gate load on the top buffer's net. A buffer whose one load is another buffer within 100 um comes out, and an endpoint still short of 0.10 ns after these steps has the gates of its worst path grown one size at a time. Nets that detailed routing leads round the queue macros run at up to three times their half-perimeter behind buf_16 drivers, and their far load pins are over the slew limit. The same wires carry the worst setup paths. Each such net, and each net longer than 1 mm on a path within 0.05 ns of failing setup at ss, gets a buf_12 repeater at half the routed length from its driver to its farthest load, found by walking the routed wire, and the repeater drives the loads beyond that point. The route through the same channel is then cut in two, and its delay falls with the square of the length. A tie cell that drives several write-mask pins of a queue macro lets the router join those pins with a met4 strap at the macro face, which breaks the antenna rule at the met3 pins under it, so every pin but the first of such a net gets a tie cell of its own beside it. Only the new cells move, only their nets are routed again, and the stage is judged on its own extraction.
 
+The trim stage (5_7_trim) takes out runs of buffers that repair left on paths that still miss setup at ss after the mend stage. A run is one buffer, or several in a row, on such a path, each of whose outputs drives one pin. It comes out when the run, its driver and its load lie within 100 um, so that the driver reaches the load over a short wire, and when, at every corner, the worst hold path through the load keeps 0.05 ns of slack without the run's delay. A longer run is a chain of wire repeaters and stays. The load then joins the driver's net. An endpoint still within 0.05 ns of failing after that has the gates of its worst path grown one size at a time, and a register still that close takes a clock buffer of its own while it stays inside the tree's window, both as in the mend stage. Only the changed nets are routed again, and the stage is judged on its own extraction.
+
 Late change provisions
 ======================
 

@@ -1,4 +1,4 @@
-.PHONY: cts groute route fix close size mend final gds routed-picture congestion congestion-probe signoff
+.PHONY: cts groute route fix close size mend trim final gds routed-picture congestion congestion-probe signoff
 
 # clock tree, routing and the final database, each from the stage before
 $(eval $(call stage,4_1_cts,cts,$(FLOW_BUILD)/3_4_place))
@@ -8,7 +8,8 @@ $(eval $(call stage,5_3_fix,fix,$(FLOW_BUILD)/5_2_route))
 $(eval $(call stage,5_4_close,fix,$(FLOW_BUILD)/5_3_fix))
 $(eval $(call stage,5_5_size,fix,$(FLOW_BUILD)/5_4_close))
 $(eval $(call stage,5_6_mend,mend,$(FLOW_BUILD)/5_5_size))
-$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_6_mend))
+$(eval $(call stage,5_7_trim,trim,$(FLOW_BUILD)/5_6_mend))
+$(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_7_trim))
 
 # The repair stage times the routed database on parasitics extracted in a
 # session of their own, because extraction rewrites the wires that it reads
@@ -33,6 +34,7 @@ STAGE_THREADS_5_3_fix := 10
 STAGE_THREADS_5_4_close := 10
 STAGE_THREADS_5_5_size := 10
 STAGE_THREADS_5_6_mend := 10
+STAGE_THREADS_5_7_trim := 10
 
 # the final database timed one mode at a time, as sign-off times it
 TIMING_MODES := func shift
@@ -48,6 +50,7 @@ fix: $(FLOW_BUILD)/5_3_fix.odb
 close: $(FLOW_BUILD)/5_4_close.odb
 size: $(FLOW_BUILD)/5_5_size.odb
 mend: $(FLOW_BUILD)/5_6_mend.odb
+trim: $(FLOW_BUILD)/5_7_trim.odb
 final: $(FLOW_BUILD)/6_final.odb $(TIMING_LOGS)
 
 # overflow of the routing stage's global route by place and unit, and the same

@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/5_6_mend.odb
+read_db $build/$::env(STAGE_FROM).odb
 source flow/repair.tcl
 
 # the met4 blockages along the turned macros' faces only guide the router,

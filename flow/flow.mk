@@ -71,7 +71,7 @@ $(FLOW_BUILD)/$(1).sha: flow/$(2).tcl $(STAGE_INPUTS) $(3).sha FORCE
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha | $(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
-	STAGE_NAME=$(1) openroad -threads $$(or $$(STAGE_THREADS_$(1)),$$(THREADS)) -no_init -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	STAGE_NAME=$(1) STAGE_FROM=$(notdir $(3)) openroad -threads $$(or $$(STAGE_THREADS_$(1)),$$(THREADS)) -no_init -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
 $(SYNTH_DIR)/1_synth.odb: $(SYNTH_DIR)/shrew_sbc.v
