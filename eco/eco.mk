@@ -75,22 +75,22 @@ $(ECO_FLOW)/delta.v: eco/synth.tcl $(ECO_DELTA_FILES)
 # BASE_FLOW holds the routed base build (its last routed database, 6_final.odb
 # and views); the sram views are copied, since the final stage reads them from
 # its own folder
-ECO_BASE_DB ?= 5_6_mend.odb
+ECO_BASE_DB ?= 5_7_trim.odb
 
 $(ECO_FLOW)/views: $(foreach sram,$(SRAMS),$(BASE_FLOW)/views/$(sram).lef $(BASE_FLOW)/views/$(sram).lib)
 	@mkdir -p $(ECO_FLOW)
 	rm -rf $@
 	cp -r $(BASE_FLOW)/views $@
 
-$(ECO_FLOW)/5_6_mend.odb: $(ECO_FLOW)/delta.v eco/eco.tcl $(STAGE_INPUTS) $(BASE_FLOW)/$(ECO_BASE_DB) | $(ECO_FLOW)/views
+$(ECO_FLOW)/5_8_eco.odb: $(ECO_FLOW)/delta.v eco/eco.tcl $(STAGE_INPUTS) $(BASE_FLOW)/$(ECO_BASE_DB) | $(ECO_FLOW)/views
 	FLOW_BUILD=$(BASE_FLOW) BASE_FLOW=$(BASE_FLOW) ECO_BASE_DB=$(ECO_BASE_DB) ECO_FLOW=$(ECO_FLOW) \
 	  openroad -threads $(THREADS) -no_init -exit eco/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -30 $(ECO_FLOW)/eco.log; exit 1; }
 
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_6_mend.odb flow/final.tcl
-	FLOW_BUILD=$(ECO_FLOW) openroad -threads $(THREADS) -no_init -exit flow/final.tcl > $(ECO_FLOW)/final.log 2>&1 || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_8_eco.odb flow/final.tcl
+	FLOW_BUILD=$(ECO_FLOW) STAGE_FROM=5_8_eco openroad -threads $(THREADS) -no_init -exit flow/final.tcl > $(ECO_FLOW)/final.log 2>&1 || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
 
 # cells added, removed, resized and moved against the base database
-$(ECO_FLOW)/cell_count.rpt: $(ECO_FLOW)/5_6_mend.odb eco/count.tcl
+$(ECO_FLOW)/cell_count.rpt: $(ECO_FLOW)/5_8_eco.odb eco/count.tcl
 	COUNT_BASE=$(BASE_FLOW)/$(ECO_BASE_DB) COUNT_ECO=$< COUNT_REPORT=$@ \
 	  openroad -threads $(THREADS) -no_init -exit eco/count.tcl | grep -E '^(added|removed|resized|moved|cells)'
 

@@ -958,6 +958,53 @@ for {set round 0} {$round < 8 && [eco_worst] < 0} {incr round} {
 puts [format "setup at ss at placement estimates: %.3f ns before sizing, %.3f ns after, %d new cells larger" \
   $setup_before [eco_worst] [dict size $upsized]]
 
+# A driver still over its capacitance limit has no larger cell that fits: a
+# base gate with no free site beside it (u_merge/_4997_, an o21ai_1, drove the
+# delta's sinks 430 um away at 165 fF on the base of 2850f8a) or a threshold
+# flop, whose loads lie in the classifier 1.5 mm away. Its loads move behind a
+# buffer placed beside it, worst first, while the cells added stay within the
+# revision's limit of 250.
+set cell_limit 250
+estimate_parasitics -placement
+tee -quiet -variable text {report_check_types -max_capacitance -violators}
+set overloaded [dict create]
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name slack]
+      && (![dict exists $overloaded $name] || $slack < [dict get $overloaded $name])} {
+    dict set overloaded $name $slack
+  }
+}
+set buffered 0
+foreach {name slack} [lsort -stride 2 -index 1 -real [dict get $overloaded]] {
+  if {[llength $added] >= $cell_limit} {
+    puts "cell limit reached, $name left over its capacitance limit"
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {[llength $driver] != 1} {
+    set driver [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_buffer_$buffered -net_name eco_buffer_net_$buffered
+  # insert_buffer numbers the name that it is given, so the buffer is found
+  # as the loads' new driver
+  set inst [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+  if {$inst eq "NULL" || [[[$inst getInst] getMaster] getName] ne "sky130_fd_sc_hd__buf_8"} {
+    error "no buffer inserted for $name"
+  }
+  set inst [$inst getInst]
+  lappend added $inst
+  dict set new_cells [$inst getName] 1
+  puts [format "%s (%.1f fF over its limit) drives %s" $name [expr {-1000 * $slack}] [$inst getName]]
+  incr buffered
+}
+estimate_parasitics -placement
+tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+puts "$buffered buffers inserted, [llength [regexp -all -inline {\(VIOLATED\)} $text]] pins over a slew or capacitance limit at placement estimates"
+
 # only the new cells move: every other placed cell is locked while they are
 # legalized
 set locked {}
@@ -1152,10 +1199,10 @@ proc route_eco {args} {
 
 file mkdir $eco/reports
 if {$iterations > 0} {
-  route_eco -output_drc $eco/reports/5_6_mend_drc.rpt -or_seed 7 -verbose 1 -droute_end_iter $iterations
-  check_antennas -report_file $eco/reports/5_6_mend_antennas.log
+  route_eco -output_drc $eco/reports/5_8_eco_drc.rpt -or_seed 7 -verbose 1 -droute_end_iter $iterations
+  check_antennas -report_file $eco/reports/5_8_eco_antennas.log
 }
 
 global_connect
 check_supplies
-write_db $eco/5_6_mend.odb
+write_db $eco/5_8_eco.odb
