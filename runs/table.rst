@@ -451,6 +451,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 837 in the first global route
      - none in sign-off's routing, DRC and LVS checks; no antenna net
      - 770,421 in sign-off
+   * - trim stage after the mend stage of 2850f8a, commit 7853b3f (runs/trim_stage.rst)
+     - 52,593 cells, 32 entries
+     - make -j4 signoff, base ``SIGNOFF OPEN`` (sdc on its pending row)
+     - +0.001 extracted, sign-off
+     - 0.00
+     - +0.020 at ff, sign-off
+     - 837 in the first global route of 2850f8a
+     - none in sign-off's routing, DRC, LVS and antenna checks
+     - 770,370 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
