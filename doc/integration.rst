@@ -4,7 +4,7 @@ shrew-sbc integration notes
 
 ``shrew_sbc`` is handed to chip integration as one hardened block, a strip of 5,161.165 by 1,162.480 um that lies between the fracture engine to the north and the deflection sequencer to the south. Its signals use met1 to met4, and its supply pins are met5 straps across the whole strip. Ports and registers are specified in the interface description (doc/interface.rst), and the floorplan and clocking in the specification (doc/plan.rst).
 
-The block is not signed off. Its current layout is the build of commit 2850f8a (runs/repair_layout.rst), and ``make views THREADS=4`` on that build wrote every view below and passed its own checks (runs/handoff_views.rst). The figures in the tables come from the integration build (``make signoff`` on commit 7e6a2d1, runs/integration_build.rst) unless a row names another build; figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46. They were not measured again on the build of 2850f8a and will differ where the floorplan changes below enter.
+The block is not signed off. Its sign-off ends with ``SIGNOFF OPEN``, whose one open item is the locked bound between the clocks in shift mode. Its current layout is the build of commit 7853b3f (runs/trim_stage.rst), and ``make views THREADS=4`` on that build wrote every view below and passed its own checks (clk_core to lane0_valid 6.966, 3.855 and 2.502 ns at ss, tt and ff). The figures in the tables come from the integration build (``make signoff`` on commit 7e6a2d1, runs/integration_build.rst) unless a row names another build; figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46. They were not measured again on the build of 7853b3f and will differ where the floorplan changes below enter.
 
 Views
 =====
@@ -348,24 +348,23 @@ Revisions
      - database
      - views
    * - base
-     - build of commit 2850f8a, not signed off
+     - build of commit 7853b3f, ``SIGNOFF OPEN`` (sdc in shift mode)
      - all of the above, from ``make views`` on that build
    * - sliver-merge
-     - ECO on the mend-stage database of the build of 2850f8a, not signed off
+     - ECO on the trim-stage database of the build of 7853b3f, not signed off
      - none
 
-The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 238 cells to the base of commit 2850f8a and moves none, against the 250 that the change may add or move, but its database fails its own sign-off (setup, slew, capacitance and antenna on its own cells, eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
+The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 247 cells to the base of commit 7853b3f and moves none, against the 250 that the change may add or move, but its database fails its own sign-off (setup, slew, capacitance and antenna on its own cells, eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
 
 Status
 ======
 
-The views describe a database that fails sign-off. Its open items are these, the first two with a row in signoff/pending:
+The views describe a database whose sign-off stands open. Its open items are these, the first with a row in signoff/pending:
 
-* setup: -0.197 ns at ss in functional mode on 78 endpoints behind one EF head word;
 * sdc: the locked bound of 12.195 ns between the clocks, which shift mode's constraints hold at 50 ns, one core_clk period of that mode;
-* the project's targets: core_clk insertion 5.630 ns and skew 0.598 ns at ss against 5.5 and 0.5.
+* the project's targets: core_clk insertion 5.629 ns and skew 0.597 ns at ss against 5.5 and 0.5.
 
-Hold is +0.020 ns at ff in both modes, shift mode meets setup with +5.238 ns at ss, and routing, DRC, LVS and antenna find no fault (README, runs/repair_layout.rst). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
+Setup is +0.001 ns at ss in functional mode and +5.238 ns in shift mode, hold is +0.020 ns at ff in both modes, and routing, DRC, LVS and antenna find no fault (README, runs/trim_stage.rst). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 

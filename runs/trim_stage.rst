@@ -70,3 +70,23 @@ The 5_2_route parasitics
 ------------------------
 
 The first make of the stage from this checkout began to extract 5_2_route again, since the rule depended on the dates of ``flow/extract.tcl`` and ``flow/open.tcl``, which a new checkout renews, and was stopped. The first repair round would have run again, and every stage after it. The rule now follows a hash of its inputs. The extraction run under it gave typical and fast files equal to those of the build of 2850f8a but for their date line. The new hash file was dated like the routing stage's hash, so that the repair stages of the build of 2850f8a, made from the same parasitics, were kept.
+
+Sign-off
+--------
+
+``make -j4 signoff THREADS=4 SIGNOFF_FLAGS=--record`` then ran on the same build folder, with the final stage on this stage's database. The base's sign-off ended with ``SIGNOFF OPEN shrew_sbc (not signed off): 28 passed; open: sdc``. Its slack check passed 45 of 45 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at ss (ns)
+     - hold at ss, tt, ff (ns)
+   * - func
+     - +0.001
+     - +0.163, +0.063, +0.020
+   * - shift
+     - +5.238
+     - +0.163, +0.063, +0.020
+
+Against the build of 2850f8a, setup went from -0.197 to +0.001 ns, the cell area from 770,421 to 770,370 um2 and the wire length from 5.2706 to 5.2704 m. The base's own checks passed 5 of 6. ``make check-targets`` still misses core_clk insertion (5.629 ns) and skew (0.597 ns) at ss, 0.001 ns under the build of 2850f8a, so the eight clock buffers stay inside the window, as the stage requires.
