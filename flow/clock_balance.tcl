@@ -1,8 +1,10 @@
 # The tree was balanced on placement estimates, but routed clock nets that
 # cross the macro row detour around the macros and the trunk's wide wires are
 # faster than estimated, so the branches are trimmed again on the routed
-# arrivals. Buffers are added after a head, where the net to the first buffer
-# of its tree is a few um long and its estimate stays close to the routed wire.
+# arrivals. The first repair round also routes the trunk again at the default
+# rule (flow/fix.tcl), which on the build of 7853b3f made the south trunk 0.24
+# ns slower at ss from the root to its quarter buffers, so every south sink
+# arrives later here than after the routing stage.
 
 # arrivals without derates, as the targets are judged
 unset_timing_derate
@@ -30,12 +32,12 @@ proc output_net {inst} {
   return NULL
 }
 
-# branch heads and their sinks
-set block [ord::get_db_block]
-set sink_pins [dict create]
-foreach pin [all_registers -clock_pins -clock core_clk] {
-  dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+proc is_pad {name} {
+  return [regexp {^(clock_pad|clock_trim)} $name]
 }
+
+# branch heads: the trunk taps and the gated taps
+set block [ord::get_db_block]
 set heads {}
 foreach inst [$block getInsts] {
   if {[regexp {^(core_trunk_(north|south)_tap|u_[a-z0-9_]+_gated_clk_(north|south))_[0-9]+$} [$inst getName]]} {
@@ -43,8 +45,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc branch_sinks {head} {
+# every sink of core_clk, its arrival at both corners and the clock cells
+# above it, nearest first
+proc read_sinks {} {
+  global sink_pins arrivals above
+  set sink_pins [dict create]
+  set arrivals [dict create]
+  set above [dict create]
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set name [get_full_name $pin]
+    dict set sink_pins [sta::sta_to_db_pin $pin] $name
+    foreach scene $::balance_scenes {
+      dict set arrivals $name $scene [clock_arrival $pin $scene]
+    }
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      lappend chain [$inst getName]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    dict set above $name $chain
+  }
+}
+
+# sinks below a head, and the tree builder's buffers between them
+proc branch {head} {
   set sinks {}
+  set buffers {}
   set nets [list [output_net $head]]
   while {[llength $nets]} {
     set next {}
@@ -55,112 +88,186 @@ proc branch_sinks {head} {
           lappend sinks [dict get $::sink_pins $iterm]
         } elseif {[set output [output_net [$iterm getInst]]] ne "NULL"} {
           lappend next $output
+          if {![is_pad [[$iterm getInst] getName]]} {
+            lappend buffers [$iterm getInst]
+          }
         }
       }
     }
     set nets $next
   }
-  return $sinks
+  return [list $sinks $buffers]
 }
 
-# earliest and latest sink of each branch, by scene
-proc branch_window {sinks} {
-  set window {}
-  foreach scene $::balance_scenes {
-    set arrivals [lmap pin $sinks {clock_arrival $pin $scene}]
-    dict set window $scene [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-  return $window
+proc window {names scene} {
+  set values [lmap name $names {dict get $::arrivals $name $scene}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# balance buffers straight ahead of a head, nearest first
-proc head_pads {head} {
-  set pads {}
-  set inst $head
-  while 1 {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
-    set inst [$driver getInst]
-    lappend pads $inst
-  }
-  return $pads
-}
-
-set windows {}
-set pads {}
-foreach head $heads {
-  set sinks [branch_sinks $head]
-  if {![llength $sinks]} continue
-  dict set windows $head [branch_window $sinks]
-  dict set pads $head [head_pads $head]
-}
-
-# delay of one balance buffer by scene, the median over those in place
-set step {}
-foreach scene $balance_scenes {
-  set delays {}
-  dict for {head members} $pads {
-    foreach pad $members {
-      set input [get_pins [$pad getName]/A]
-      set output [get_pins [$pad getName]/X]
-      lappend delays [expr {[clock_arrival $output $scene] - [clock_arrival $input $scene]}]
-    }
-  }
-  dict set step $scene [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
-}
-puts "balance buffer step: [dict get $step slow] ns at ss, [dict get $step fast] ns at ff"
-
-# The branches that cannot be trimmed set the latest arrival, within the
-# insertion limit less its margin. Each later branch loses its pads, nearest
-# the head first, until it fits.
-set latest {}
+read_sinks
+set aims {}
 foreach scene $balance_scenes {
   lassign [dict get $balance_limits $scene] insertion skew
-  set ceiling 0.0
-  dict for {head window} $windows {
-    if {![llength [dict get $pads $head]]} {
-      set ceiling [expr {max($ceiling, [lindex [dict get $window $scene] 1])}]
-    }
-  }
-  dict set latest $scene [expr {min($ceiling, $insertion - [dict get $balance_margins $scene])}]
+  dict set aims $scene [expr {$insertion - [dict get $balance_margins $scene]}]
 }
-set removals {}
-dict for {head window} $windows {
-  set count 0
-  foreach pad [dict get $pads $head] {
+
+# A small branch needs no tree under its head. head_ef's south column 3 (nine
+# registers 1,967 um from their gate, behind the cts stage's repeater) had
+# two levels of clkbuf_16 under its head and no balance buffer above it, and
+# arrived at 5.505 ns at ss after the first repair round of the build of
+# 7853b3f, where no trim could reach it. A branch whose latest sink is over
+# the aim with no balance buffer above it, and which has at most 16 sinks,
+# loses those levels, and its head drives its sinks.
+set flat_limit 16
+set flattened 0
+foreach head $heads {
+  lassign [branch $head] sinks buffers
+  if {![llength $sinks] || ![llength $buffers] || [llength $sinks] > $flat_limit} continue
+  set trapped 0
+  foreach name $sinks {
     set over 0
     foreach scene $balance_scenes {
-      if {[lindex [dict get $window $scene] 1] - $count * [dict get $step $scene] > [dict get $latest $scene] + 0.02} {
+      if {[dict get $arrivals $name $scene] > [dict get $aims $scene]} {
         set over 1
       }
     }
-    if {!$over} break
-    incr count
+    if {$over && ![llength [lmap cell [dict get $above $name] {expr {[is_pad $cell] ? $cell : [continue]}}]]} {
+      set trapped 1
+    }
   }
-  if {$count} {
-    dict set removals $head [lrange [dict get $pads $head] 0 [expr {$count - 1}]]
-    foreach scene $balance_scenes {
-      lassign [dict get $window $scene] early late
-      dict set windows $head $scene [list [expr {$early - $count * [dict get $step $scene]}] [expr {$late - $count * [dict get $step $scene]}]]
+  if {!$trapped} continue
+  foreach buffer $buffers {
+    set count [llength [$block getInsts]]
+    remove_buffers [get_cells [$buffer getName]]
+    if {[llength [$block getInsts]] != $count - 1} {
+      error "removing [$buffer getName] took [expr {$count - [llength [$block getInsts]]}] cells"
+    }
+  }
+  puts "[$head getName]: [llength $buffers] tree buffers above [llength $sinks] sinks removed"
+  incr flattened
+}
+if {$flattened} {
+  read_sinks
+}
+
+# delay of one balance buffer by scene, the median over those in place. A
+# balance buffer on a slow net takes the slow edge into its own delay, which
+# the buffer after it inherits once it is gone, so a removal counts the
+# median.
+set pads [dict create]
+dict for {name chain} $above {
+  foreach cell $chain {
+    if {[is_pad $cell]} {
+      dict lappend pads $cell $name
     }
   }
 }
+set step {}
 foreach scene $balance_scenes {
-  dict for {head window} $windows {
-    dict set latest $scene [expr {max([dict get $latest $scene], [lindex [dict get $window $scene] 1])}]
+  set delays {}
+  foreach pad [dict keys $pads] {
+    lappend delays [expr {[clock_arrival [get_pins $pad/X] $scene] - [clock_arrival [get_pins $pad/A] $scene]}]
   }
+  dict set step $scene [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+}
+puts [format "balance buffer step: %.3f ns at ss, %.3f ns at ff, %d balance buffers" \
+  [dict get $step slow] [dict get $step fast] [dict size $pads]]
+foreach scene $balance_scenes {
+  lassign [window [dict keys $arrivals] $scene] early late
+  puts [format "core_clk at %s before the trim: %.3f to %.3f ns, aim %.3f ns" $scene $early $late [dict get $aims $scene]]
 }
 
-# Every early branch gets the buffers that lift its earliest sink into the
-# window at both corners, as far as its latest sink allows.
+# Trim: the latest sink over the aim loses the balance buffer nearest to it
+# whose sinks all stay at or above the earliest sink of the tree, wherever it
+# stands (ahead of a clock gate, of a head or of a leaf), until no sink is
+# over the aim. The round before looked only at balance buffers straight
+# ahead of a head: on the build of 7853b3f u_lane0's south column 3 (5.66 ns
+# at ss, its balance buffers at a leaf and ahead of its gate) counted as a
+# branch that cannot be trimmed, set the latest arrival and lifted the other
+# branches to it.
+set floors {}
+foreach scene $balance_scenes {
+  dict set floors $scene [lindex [window [dict keys $arrivals] $scene] 0]
+}
+set removed_pads {}
+set unfit [dict create]
+set stuck [dict create]
+proc over_aim {name} {
+  set worst 0.0
+  foreach scene $::balance_scenes {
+    set worst [expr {max($worst, [dict get $::arrivals $name $scene] - [dict get $::aims $scene])}]
+  }
+  return $worst
+}
+# A removal only makes sinks earlier, so a balance buffer that does not fit
+# never fits later in the trim, and each pass takes the sinks over the aim,
+# latest first.
+for {set pass 0} {$pass < 20} {incr pass} {
+  set late {}
+  dict for {name times} $arrivals {
+    if {![dict exists $stuck $name] && [set over [over_aim $name]] > 0} {
+      lappend late [list $over $name]
+    }
+  }
+  if {![llength $late]} break
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    set late_sink [lindex $entry 1]
+    while {[over_aim $late_sink] > 0} {
+      set done 0
+      foreach pad [dict get $above $late_sink] {
+        if {![is_pad $pad] || [lsearch -exact $removed_pads $pad] >= 0 || [dict exists $unfit $pad]} continue
+        set fits 1
+        foreach name [dict get $pads $pad] {
+          foreach scene $balance_scenes {
+            if {[dict get $arrivals $name $scene] - [dict get $step $scene] < [dict get $floors $scene]} {
+              set fits 0
+            }
+          }
+        }
+        if {!$fits} {
+          dict set unfit $pad 1
+          continue
+        }
+        foreach name [dict get $pads $pad] {
+          foreach scene $balance_scenes {
+            dict set arrivals $name $scene [expr {[dict get $arrivals $name $scene] - [dict get $step $scene]}]
+          }
+        }
+        lappend removed_pads $pad
+        set done 1
+        break
+      }
+      if {!$done} {
+        dict set stuck $late_sink 1
+        break
+      }
+    }
+  }
+}
+foreach name [lrange [dict keys $stuck] 0 9] {
+  puts [format "no balance buffer above %s can come out (%.3f ns at ss, %.3f ns at ff)" $name \
+    [dict get $arrivals $name slow] [dict get $arrivals $name fast]]
+}
+puts "[dict size $stuck] sinks over the aim with no balance buffer above them that can come out"
+
+# Lift: every branch whose earliest sink lies below the window that the
+# latest sink leaves gets balance buffers after its head, as many as lift it
+# into the window at both corners, as far as its latest sink allows. Buffers
+# go after the head, where the net to the first buffer of its tree is a few
+# um long, so its estimate holds until it is routed.
+set latest {}
+foreach scene $balance_scenes {
+  dict set latest $scene [lindex [window [dict keys $arrivals] $scene] 1]
+}
 set additions {}
-dict for {head window} $windows {
-  if {[dict exists $removals $head]} continue
+foreach head $heads {
+  set sinks [lindex [branch $head] 0]
+  if {![llength $sinks]} continue
   set need 0
   set room 1000
   foreach scene $balance_scenes {
     lassign [dict get $balance_limits $scene] insertion skew
-    lassign [dict get $window $scene] early late
+    lassign [window $sinks $scene] early late
     set floor [expr {[dict get $latest $scene] - $skew + [dict get $balance_margins $scene]}]
     set need [expr {max($need, int(ceil(($floor - $early) / [dict get $step $scene])))}]
     set room [expr {min($room, int(floor(([dict get $latest $scene] + 0.02 - $late) / [dict get $step $scene])))}]
@@ -171,17 +278,28 @@ dict for {head window} $windows {
   }
   if {$need > 0} {
     dict set additions $head $need
+    foreach name $sinks {
+      foreach scene $balance_scenes {
+        dict set arrivals $name $scene [expr {[dict get $arrivals $name $scene] + $need * [dict get $step $scene]}]
+      }
+    }
   }
+}
+foreach scene $balance_scenes {
+  lassign [window [dict keys $arrivals] $scene] early late
+  puts [format "core_clk at %s expected after the trim: %.3f to %.3f ns" $scene $early $late]
 }
 
 # remove_buffers with an empty or unmatched argument strips every buffer of
-# the design, and a list passed as one argument matches nothing, so it is
-# only called with a branch's own balance buffers, each name an argument
-set removed 0
-dict for {head members} $removals {
-  remove_buffers {*}[lmap pad $members {$pad getName}]
-  incr removed [llength $members]
-  puts "[$head getName]: [llength $members] balance buffers removed"
+# the design, and a list passed as one argument matches nothing, so it takes
+# one balance buffer at a time, and the count of cells is checked
+foreach pad $removed_pads {
+  set count [llength [$block getInsts]]
+  remove_buffers [get_cells $pad]
+  if {[llength [$block getInsts]] != $count - 1} {
+    error "removing $pad took [expr {$count - [llength [$block getInsts]]}] cells"
+  }
+  puts "$pad ahead of [llength [dict get $pads $pad]] sinks comes out"
 }
 set added 0
 dict for {head count} $additions {
@@ -194,7 +312,7 @@ dict for {head count} $additions {
   }
   puts "[$head getName]: $count balance buffers added"
 }
-puts "clock balance: $removed buffers removed and $added added over [dict size $windows] branches"
+puts "clock balance: $flattened small branches without their tree, [llength $removed_pads] balance buffers removed and $added added over [llength $heads] branches"
 foreach scene $balance_scenes {
   report_clock_latency -clocks core_clk -scenes $scene -digits 3
 }
