@@ -285,6 +285,39 @@ foreach head $heads {
     }
   }
 }
+
+# A branch whose own sinks spread over more than the window leaves room for
+# no buffer at its head. Its early leaves then get balance buffers ahead of
+# them, as many as lift their sinks into the window, as far as their own
+# latest sink allows: on the first round's database of 7853b3f, north trunk
+# tap 7 spread from 4.928 to 5.182 ns and south trunk tap 3 from 4.977 to
+# 5.254 ns at ss after the trim, against a window from 5.006 ns.
+set leaf_sinks [dict create]
+dict for {name chain} $above {
+  dict lappend leaf_sinks [lindex $chain 0] $name
+}
+set leaf_additions {}
+dict for {leaf sinks} $leaf_sinks {
+  if {![regexp {__clkbuf_} [[[$block findInst $leaf] getMaster] getName]]} continue
+  set need 0
+  set room 1000
+  foreach scene $balance_scenes {
+    lassign [dict get $balance_limits $scene] insertion skew
+    lassign [window $sinks $scene] early late
+    set floor [expr {[dict get $latest $scene] - $skew + [dict get $balance_margins $scene]}]
+    set need [expr {max($need, int(ceil(($floor - $early) / [dict get $step $scene])))}]
+    set room [expr {min($room, int(floor(([dict get $latest $scene] + 0.02 - $late) / [dict get $step $scene])))}]
+  }
+  set count [expr {min($need, $room)}]
+  if {$count > 0} {
+    dict set leaf_additions $leaf $count
+    foreach name $sinks {
+      foreach scene $balance_scenes {
+        dict set arrivals $name $scene [expr {[dict get $arrivals $name $scene] + $count * [dict get $step $scene]}]
+      }
+    }
+  }
+}
 foreach scene $balance_scenes {
   lassign [window [dict keys $arrivals] $scene] early late
   puts [format "core_clk at %s expected after the trim: %.3f to %.3f ns" $scene $early $late]
@@ -312,7 +345,18 @@ dict for {head count} $additions {
   }
   puts "[$head getName]: $count balance buffers added"
 }
-puts "clock balance: $flattened small branches without their tree, [llength $removed_pads] balance buffers removed and $added added over [llength $heads] branches"
+set leaf_added 0
+dict for {leaf count} $leaf_additions {
+  set inst [$block findInst $leaf]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $leaf/A] -location $location \
+      -buffer_name clock_trim -net_name clock_trim_net
+    incr leaf_added
+  }
+}
+puts "clock balance: $flattened small branches without their tree, [llength $removed_pads] balance buffers removed, $added added after [dict size $additions] heads and $leaf_added ahead of [dict size $leaf_additions] leaves, over [llength $heads] branches"
 foreach scene $balance_scenes {
   report_clock_latency -clocks core_clk -scenes $scene -digits 3
 }
