@@ -54,3 +54,19 @@ $(FLOW_BUILD)/timing_model.sdc: $(HANDOFF)/shrew_sbc_func.sdc
 
 $(HANDOFF)/shrew_sbc_%.lib: $(HANDOFF)/shrew_sbc_%.spef $(FLOW_BUILD)/timing_model.sdc flow/timing_model.tcl $(VIEW_FILES)
 	HANDOFF_CORNER=$* $(OPENROAD_RUN) flow/timing_model.tcl > $(FLOW_BUILD)/logs/handoff_lib_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_lib_$*.log; exit 1; }
+
+# the figures that doc/integration.rst gives, from the final stage and the
+# views, one line each, for the notes to be brought up to date from
+$(HANDOFF)/figures.txt: $(HANDOFF_FILES) flow/integration_figures.tcl flow/integration_figures.py
+	@rm -f $@.new
+	@for corner in $(HANDOFF_CORNERS); do \
+	  FIGURES_CORNER=$$corner $(OPENROAD_RUN) flow/integration_figures.tcl > $(FLOW_BUILD)/logs/figures_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/figures_$$corner.log; exit 1; }; \
+	  sed -n 's/^figure //p' $(FLOW_BUILD)/logs/figures_$$corner.log >> $@.new; \
+	done
+	python3 flow/integration_figures.py $(HANDOFF) >> $@.new
+	mv $@.new $@
+	@cat $@
+
+.PHONY: integration-figures
+integration-figures: $(HANDOFF)/figures.txt
