@@ -138,8 +138,12 @@ dict for {first candidate} $candidates {
   puts [format "%s to %s: %d buffers, %.3f ns at ss, span %.1f um, hold %.3f ns without it, %s" \
     $first [get_full_name $load] [llength $run] $delay $span $hold $verdict]
 }
+# On the build of d207053 no run came out, since the one failing path left
+# after the mend stage (scan_out[7], an output that sign-off times only in
+# shift mode) runs through buffers spread over 3.3 mm, and the stage goes on
+# to its sizing and clock steps.
 if {![llength $runs]} {
-  error "no run of buffers to take out"
+  puts "no run of buffers comes out"
 }
 
 # the global router follows the edits, with the routing stage's layer
