@@ -959,7 +959,7 @@ At ff the kit's clock buffers are about 2.5 times as fast as at ss (clkbuf_16 un
      - 2.2
      - 0.2
 
-The clock tree stage balances core_clk's branches on placement parasitics. Routed clock nets that cross the macro row detour round the macros, and the trunk's wide wires are faster than estimated, so the second repair round trims the branches again on their routed arrivals, keeping 0.1 ns at ss and 0.04 ns at ff inside the limits (runs/clock_balance.rst). The third repair round takes out balance buffers above the sinks that are still latest on its extraction, keeping 0.1 ns at ss and 0.03 ns at ff inside the limits (runs/third_repair_round.rst).
+The clock tree stage balances core_clk's branches on placement parasitics. Routed clock nets that cross the macro row detour round the macros, the trunk's wide wires are faster than estimated, and the first repair round routes the trunk again at the default rule, which makes it slower, so the second repair round trims the tree again on its routed arrivals, keeping 0.1 ns at ss and 0.04 ns at ff inside the limits (runs/clock_balance.rst, runs/clock_targets.rst). A branch of at most 16 sinks that is late with no balance buffer above it loses the tree levels under its head. The latest sinks then lose balance buffers above them, wherever these stand (ahead of a clock gate, of a branch head or of a leaf), as long as no sink below a removed buffer falls under the tree's earliest sink. Early branches get balance buffers after their heads, and early leaves of a branch whose own spread leaves no room at its head get them ahead of the leaf, as far as their latest sinks allow. The third repair round takes out balance buffers above the sinks that are still latest on its extraction, keeping 0.1 ns at ss and 0.03 ns at ff inside the limits (runs/third_repair_round.rst).
 
 Repair after routing
 --------------------
