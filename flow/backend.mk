@@ -24,6 +24,7 @@ $(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_extract.sha | $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_3_fix.odb: $(FLOW_BUILD)/5_2_extract.sha | $(ROUTE_SPEFS)
 $(FLOW_BUILD)/5_4_close.sha: flow/close.tcl flow/clock_balance.tcl flow/loop_repair.tcl
 $(FLOW_BUILD)/5_5_size.sha: flow/size.tcl
+$(FLOW_BUILD)/5_7_trim.sha: flow/clock_window.tcl flow/loop_repair.tcl
 
 # detailed routing is most of the build's time and scales with threads, so
 # it runs at 10 of the machine's 15 cores whatever THREADS is, which leaves

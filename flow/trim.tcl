@@ -264,6 +264,20 @@ for {set step 0} {$step < 80} {incr step} {
 puts "[dict size $grown] gates grown, [dict size $stuck] endpoints left short of $size_target ns"
 report_closure sized
 
+# The tracker loop's gates are sized again to the loop's reserve with the
+# second round's step (flow/loop_repair.tcl), here on the mend stage's
+# extraction, after which only the resized cells' nets are routed again. On
+# the build of d207053 the second round sized the loop to 1.286 ns, and the
+# rest of that round's repair and routing left it at 0.892 ns on the final
+# extraction (make check-targets).
+source flow/loop_repair.tcl
+dict for {name cell} $loop_sized {
+  if {![dict exists $grown $name]} {
+    dict set grown $name $cell
+  }
+}
+report_closure looped
+
 # A register still short of the target takes its clock later through a clock
 # buffer of its own, as in the mend stage: the smallest of the list that
 # brings it within the target, as long as its own paths keep the target, every
