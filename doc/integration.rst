@@ -4,7 +4,7 @@ shrew-sbc integration notes
 
 ``shrew_sbc`` is handed to chip integration as one hardened block, a strip of 5,161.165 by 1,162.480 um that lies between the fracture engine to the north and the deflection sequencer to the south. Its signals use met1 to met4, and its supply pins are met5 straps across the whole strip. Ports and registers are specified in the interface description (doc/interface.rst), and the floorplan and clocking in the specification (doc/plan.rst).
 
-The block is not signed off. Its sign-off ends with ``SIGNOFF OPEN``, whose one open item is the locked bound between the clocks in shift mode. Its current layout is the build of commit 7853b3f (runs/trim_stage.rst), and ``make views THREADS=4`` on that build wrote every view below and passed its own checks (clk_core to lane0_valid 6.966, 3.855 and 2.502 ns at ss, tt and ff). The figures in the tables come from the integration build (``make signoff`` on commit 7e6a2d1, runs/integration_build.rst) unless a row names another build; figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46. They were not measured again on the build of 7853b3f and will differ where the floorplan changes below enter.
+The block is not signed off. Its sign-off ends with ``SIGNOFF FAIL``: one SRAM address pin is over its slew limit at ss, and the locked bound between the clocks in shift mode stands open. Its current layout is the build of commit ddcf127 (runs/clock_targets.rst), and ``make views THREADS=3`` on that build wrote every view below and passed its own checks (clk_core to lane0_valid 6.938, 3.839 and 2.494 ns at ss, tt and ff). The figures in the tables come from ``make integration-figures THREADS=3`` on the same build (the final database, its extraction and those views), from that build's ``make signoff`` where a row names a sign-off check, and from its ``make check-targets``. The figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46 (the integration build, runs/integration_build.rst) and were not measured again.
 
 Views
 =====
@@ -58,7 +58,7 @@ The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole block, 
 
 The timing models are written from the functional SDC without its ``set_driving_cell`` lines, because ``write_timing_model`` counts the driver of the clock port into every arc. In the views run a model at ss written with the drivers gave ``lane0_valid`` 73 ps more clock-to-output and ``shot_valid`` 0.45 ns less hold requirement. Each corner is written in a session of its own, since with several corners loaded the fast model takes the slow clock-to-output. ``write_timing_model`` sets aside the port delays, the port loads and all derates, so the models carry no on-chip variation and no SRAM derate, and the chip must apply its own. No model is written for shift mode.
 
-The netlists contain the fill, tap and diode instances besides the logic. Read with the ss SPEF in OpenSTA, 993 drivers have no parasitics. They are the two unread address inputs (``apb_paddr[1:0]``) and cell outputs without a net.
+The netlists contain the fill, tap and diode instances besides the logic. Read with the final database and the ss SPEF in OpenROAD, 1,317 drivers have no parasitics. In the views run the drivers without parasitics were the two unread address inputs (``apb_paddr[1:0]``) and cell outputs without a net; those of this build were counted but not listed.
 
 Outline and pins
 ================
@@ -76,7 +76,7 @@ Outline and pins
      - 10.120 to 5,151.080
      - 10.880 to 1,150.560
 
-Spans are the pin centres along their edge in the views run's abstract. No pin lies on the east edge.
+Spans are the pin centres along their edge in the final database, from which the abstract's pins are written. No pin lies on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -104,15 +104,15 @@ Spans are the pin centres along their edge in the views run's abstract. No pin l
    * - apb_paddr[11:0], apb_psel, apb_penable, apb_pwrite, apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr
      - west
      - met3
-     - y 83.98 to 251.26
+     - y 86.02 to 253.30
    * - clk_apb
      - west
      - met3
-     - y 171.70
+     - y 173.74
    * - rst_apb_n
      - west
      - met3
-     - y 226.78
+     - y 228.82
    * - rst_core_n
      - west
      - met3
@@ -122,7 +122,7 @@ Spans are the pin centres along their edge in the views run's abstract. No pin l
      - met3
      - y 571.54 to 1,140.70
 
-The inputs carry the wire from the pin to their buffer inside the block. In the views run's ss model 99 of the 129 inputs load their driver with more than 20 fF, and ``shot_data[15]`` with 264 fF. The block's own timing assumes a sky130_fd_sc_hd__buf_4 on every input and 10 fF on every output.
+The inputs carry the wire from the pin to their buffer inside the block. In the ss model 94 of the 127 inputs other than the clocks load their driver with more than 20 fF, and ``shot_data[23]`` with 142 fF. The block's own timing assumes a sky130_fd_sc_hd__buf_4 on every input and 10 fF on every output.
 
 Power
 =====
@@ -157,12 +157,12 @@ The requirements' static IR limit is 3% per rail, and the drops of the block and
      - measured in the integration build
    * - block, from its met5 straps
      - 1%
-     - 1.86% (vccd1) and 1.75% (vssd1) at ss in ``make check-targets``, with sources at the straps' ends, at 212 mW; 0.64% in sign-off's ir check, which feeds every met5 strap over its length
+     - 2.12% (vccd1) and 2.01% (vssd1) at ss in ``make check-targets``, with sources at the straps' ends, at 216 mW; 0.58% and 0.64% in sign-off's ir check, which feeds every met5 strap over its length
    * - chip grid, to the block's met5 straps
      - 2%
      - not measured
 
-The block's own share is missed (see Status). The power on the bench's sustained workload is 158.2 mW, of which the clock takes 38.6 mW (sign-off's power check). Both IR figures take 4 mW for each of the nine SRAMs, the requirements' estimate.
+The block's own share is missed (see Status). The power on the bench's sustained workload is 161.1 mW, of which the clock takes 39.5 mW (sign-off's power check). Both IR figures take 4 mW for each of the nine SRAMs, the requirements' estimate.
 
 Clocks and port budgets
 =======================
@@ -183,7 +183,7 @@ Clocks and port budgets
      - 20 ns
      - 50 ns
 
-The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside the core edge, and the block's tree takes it from there. The latencies below are measured from the clock port on the routed tree with extracted parasitics (views run). The mean arrival is taken over the registers' clock pins, as the SDC takes it, and the tree paths are the minimum and maximum clock tree paths of the timing models, without derates.
+The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside the core edge, and the block's tree takes it from there. The latencies below are measured from the clock port on the routed tree with each corner's extraction, without derates. The mean arrival is taken over the registers' and SRAMs' clock pins (9,492 of core_clk, 687 of apb_clk), and the tree paths are the minimum and maximum clock tree paths of the timing models. Sign-off's own figures for the tree (insertion 5.428 ns and skew 0.405 ns of core_clk at ss, ``make check-targets``) take the latest and earliest rising arrival at the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -194,30 +194,30 @@ The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside
      - tree path, shortest to longest (ns)
    * - core_clk
      - ss
-     - 5.113
-     - 4.692 to 5.604
+     - 5.237
+     - 4.461 to 5.354
    * - core_clk
      - tt
-     - 2.855
-     - 2.610 to 3.162
+     - 2.929
+     - 2.584 to 3.005
    * - core_clk
      - ff
-     - 1.886
-     - 1.731 to 2.043
+     - 1.919
+     - 1.738 to 1.970
    * - apb_clk
      - ss
-     - 1.655
-     - 1.332 to 1.388
+     - 1.630
+     - 1.300 to 1.377
    * - apb_clk
      - tt
-     - 0.931
-     - 0.759 to 0.789
+     - 0.917
+     - 0.740 to 0.783
    * - apb_clk
      - ff
-     - 0.624
-     - 0.517 to 0.537
+     - 0.614
+     - 0.507 to 0.532
 
-Every port budget counts from the block's mean clock arrival: the SDC names the register clock pin nearest that mean as each delay's reference pin. An input budget of 4.9 ns therefore allows the neighbour's data 4.9 ns after the clock edge reaches the block's registers, about 5.1 ns after it reaches ``clk_core`` at ss. The chip's tree must clock the neighbours' port registers at the block's mean arrival, treating ``clk_core`` as a sink with that insertion delay. A neighbour clocked at the time of the block's clock pin would miss hold. The ss model shows this with a hold requirement of up to 4.131 ns at ``clk_core`` (``shot_data[23]``) and a setup requirement of at most 0.656 ns (``shot_data[57]``).
+Every port budget counts from the block's mean clock arrival: the SDC names the register clock pin nearest that mean as each delay's reference pin. An input budget of 4.9 ns therefore allows the neighbour's data 4.9 ns after the clock edge reaches the block's registers, about 5.1 ns after it reaches ``clk_core`` at ss. The chip's tree must clock the neighbours' port registers at the block's mean arrival, treating ``clk_core`` as a sink with that insertion delay. A neighbour clocked at the time of the block's clock pin would miss hold. The ss model shows this with a hold requirement of up to 4.312 ns at ``clk_core`` (``shot_data[13]``) and a setup requirement of at most -0.149 ns (``lane0_ready``).
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +283,14 @@ Modes, scan and resets
 
 Scan shift mode leaves scan_en free, so its tree to every scan flop and clock gate is timed against its budget, for setup at ss and hold at ff, together with the shift and capture paths. scan_en has an input delay against each clock, so its arrival against one clock reaches the other clock's registers as a path between the clocks, which is bounded by one core_clk period of the mode: 50 ns in shift mode.
 
-The block has nine scan chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on core_clk and bit 8 on apb_clk, 10,395 flops in all. Each ``scan_out`` is gated with ``test_mode``, so it stays low in functional mode. While scan_en is high every SRAM's chip selects are held off.
+The block has nine scan chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on core_clk and bit 8 on apb_clk, 10,161 flops in all (``make check-scan``). Each ``scan_out`` is gated with ``test_mode``, so it stays low in functional mode. While scan_en is high every SRAM's chip selects are held off.
 
 ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released through two-flop synchronizers on their own clocks. Their paths are bounded by a maximum delay of 12.195 ns that ignores clock latency, and their hold is not checked, so they need no input delay. In test mode the synchronizers are bypassed and the pins act directly on the flops. The paths between the clocks are bounded the same way, by one core_clk period of the mode (12.195 ns in functional mode, 50 ns in shift mode), and the SDC lists no other exception.
 
 Macros
 ======
 
-The nine SRAMs lie inside the block's obstruction and need nothing from the chip but its supplies. Standard-cell rows stop 10 um short of every macro, and the macros' power grid keeps the same 10 um halo. The positions below are those of the build of commit e5f8e19 (runs/pin_access.rst).
+The nine SRAMs lie inside the block's obstruction and need nothing from the chip but its supplies. Standard-cell rows stop 10 um short of every macro, and the macros' power grid keeps the same 10 um halo. The positions below are those of the build of commit ddcf127; the floorplan is that of runs/pin_access.rst.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ The nine SRAMs lie inside the block's obstruction and need nothing from the chip
      - MYR90
      - 4,633.92, 263.31 to 5,050.46, 946.41
 
-This floorplan places the calibration grid 55.2 um lower than the integration build did, and the 512x32 queue macros 0.12 um further west. The views and figures elsewhere in these notes still come from the integration build and will differ wherever those positions enter.
+This floorplan places the calibration grid 55.2 um lower than the integration build did, and the 512x32 queue macros 0.12 um further west. The views run's figures above come from the integration build and will differ wherever those positions enter.
 
 Revisions
 =========
@@ -348,7 +348,7 @@ Revisions
      - database
      - views
    * - base
-     - build of commit 7853b3f, ``SIGNOFF OPEN`` (sdc in shift mode)
+     - build of commit ddcf127, ``SIGNOFF FAIL`` (slew on one SRAM address pin; sdc in shift mode open)
      - all of the above, from ``make views`` on that build
    * - sliver-merge
      - ECO on the trim-stage database of the build of 7853b3f, not signed off
@@ -359,12 +359,12 @@ The sliver-merge revision exists as a specification, an RTL patch and an ECO sta
 Status
 ======
 
-The views describe a database whose sign-off stands open. Its open items are these, the first with a row in signoff/pending:
+The views describe a database whose sign-off fails. Its open items are these, the second with a row in signoff/pending:
 
-* sdc: the locked bound of 12.195 ns between the clocks, which shift mode's constraints hold at 50 ns, one core_clk period of that mode;
-* the project's targets: core_clk insertion 5.629 ns and skew 0.597 ns at ss against 5.5 and 0.5.
+* electrical: ``u_queue_nf/memory.u_ram_hi/u_macro/addr1[1]`` has 0.837 ns of slew at ss against 0.75 ns, in both modes;
+* sdc: the locked bound of 12.195 ns between the clocks, which shift mode's constraints hold at 50 ns, one core_clk period of that mode.
 
-Setup is +0.001 ns at ss in functional mode and +5.238 ns in shift mode, hold is +0.020 ns at ff in both modes, and routing, DRC, LVS and antenna find no fault (README, runs/trim_stage.rst). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
+Setup is +0.069 ns at ss in functional mode and +5.819 ns in shift mode, hold is +0.044 ns at ff in both modes, routing, DRC, LVS and antenna find no fault, and ``make check-targets`` passes all 24 of the project's targets (README, runs/clock_targets.rst). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
 
 The GDS must not be taken into a chip's tape-out until these are closed.
 

@@ -460,6 +460,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 837 in the first global route of 2850f8a
      - none in sign-off's routing, DRC, LVS and antenna checks
      - 770,370 in sign-off
+   * - clock balance on the repair rounds' extractions and the trim stage's loop sizing, on the first repair round of 2850f8a, commit ddcf127 (runs/clock_targets.rst)
+     - 52,593 cells, 32 entries
+     - make -j4 signoff, base ``SIGNOFF FAIL`` (electrical, one SRAM address pin at 0.837 ns of slew at ss; sdc on its pending row)
+     - +0.069 extracted, sign-off
+     - 0.00
+     - +0.044 at ff, sign-off
+     - 837 in the first global route of 2850f8a
+     - none in sign-off's routing, DRC, LVS and antenna checks
+     - 769,584 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
