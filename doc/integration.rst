@@ -351,10 +351,10 @@ Revisions
      - build of commit ddcf127, ``SIGNOFF FAIL`` (slew on one SRAM address pin; sdc in shift mode open)
      - all of the above, from ``make views`` on that build
    * - sliver-merge
-     - ECO on the trim-stage database of the build of 7853b3f, not signed off
+     - ECO on the trim-stage database of the build of ddcf127, ``SIGNOFF OPEN`` (setup, slew, capacitance, antenna and sdc on their pending rows)
      - none
 
-The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 247 cells to the base of commit 7853b3f and moves none, against the 250 that the change may add or move, but its database fails its own sign-off (setup, slew, capacitance and antenna on its own cells, eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
+The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 248 cells to the base of commit ddcf127 and moves none, against the 250 that the change may add or move, but its sign-off stands open on setup (-2.581 ns at ss), slew, capacitance and antenna on its own cells and nets (eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
 
 Status
 ======

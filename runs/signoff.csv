@@ -1,32 +1,32 @@
 name,figure,value
 shrew_sbc,bench_live_latency_max_cycles,11
 shrew_sbc,bench_sustained_shots_per_kcycle,1000
-shrew_sbc,cell_area_um2,770370
+shrew_sbc,cell_area_um2,769584
 shrew_sbc,core_area_um2,5.85905e+06
 shrew_sbc,die_area_um2,5.99975e+06
 shrew_sbc,excepted_endpoints,24662
 shrew_sbc,exceptions,9
-shrew_sbc,hold_slack_ns,0.019784
+shrew_sbc,hold_slack_ns,0.043955
 shrew_sbc,max_delays_ns,62.195
 shrew_sbc,period_ns,12.195
-shrew_sbc,power_mw,161.701
-shrew_sbc,setup_slack_ns,0.000899
+shrew_sbc,power_mw,161.126
+shrew_sbc,setup_slack_ns,0.06861
 shrew_sbc,synth_cells,52593
 shrew_sbc,timed_endpoints,66865
-shrew_sbc,wire_length_um,5.27041e+06
+shrew_sbc,wire_length_um,5.27936e+06
 shrew_sbc-sliver,bench_live_latency_max_cycles,11
 shrew_sbc-sliver,bench_sustained_shots_per_kcycle,1000
-shrew_sbc-sliver,cell_area_um2,773293
+shrew_sbc-sliver,cell_area_um2,772522
 shrew_sbc-sliver,core_area_um2,5.85905e+06
 shrew_sbc-sliver,die_area_um2,5.99975e+06
-shrew_sbc-sliver,eco_cells_added_or_moved,247
+shrew_sbc-sliver,eco_cells_added_or_moved,248
 shrew_sbc-sliver,excepted_endpoints,24718
 shrew_sbc-sliver,exceptions,9
-shrew_sbc-sliver,hold_slack_ns,0.019963
+shrew_sbc-sliver,hold_slack_ns,0.043866
 shrew_sbc-sliver,max_delays_ns,62.195
 shrew_sbc-sliver,period_ns,12.195
-shrew_sbc-sliver,power_mw,162.04
-shrew_sbc-sliver,setup_slack_ns,-3.25274
+shrew_sbc-sliver,power_mw,161.468
+shrew_sbc-sliver,setup_slack_ns,-2.58115
 shrew_sbc-sliver,synth_cells,52838
 shrew_sbc-sliver,timed_endpoints,66983
-shrew_sbc-sliver,wire_length_um,5.33141e+06
+shrew_sbc-sliver,wire_length_um,5.34084e+06
