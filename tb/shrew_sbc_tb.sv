@@ -1988,6 +1988,16 @@ module shrew_sbc_tb;
       fail("fields: the north-east piece for field (2,1) was not drained from NF");
     clear_status();
 
+    // a job on a grid of two subfield columns parks a north piece for subfield (1,0) of field
+    // (0,1), and the next job, on fields of one subfield, parks one for field (0,1) behind it
+    clear_released();
+    run_case("new_grid");
+    if (!never_left(QUEUE_NF, KIND_FAR, position(0, 1, 1, 0)))
+      fail("fields: the north piece for subfield (1,0) of field (0,1), which the second grid lacks, was not drained from NF");
+    if (released_lane(QUEUE_NF, KIND_FAR, position(0, 1, 0, 0)) < 0)
+      fail("fields: the north piece of the second job did not leave in field (0,1)");
+    clear_status();
+
     run_case("fields");
 
     // coordinates, sizes and doses over their whole range in every queue and on both lanes

@@ -1238,6 +1238,32 @@ def row_skip():
     case.write()
 
 
+# A job on fields of two subfield columns parks the north piece of a shot in subfield (1,0) of field
+# (0,0) for subfield (1,0) of field (0,1), and ends. The next job, on fields of one subfield, starts
+# in field (0,0) and parks a north piece for field (0,1) behind it. Once F(0,1) has passed, the first
+# piece is an old head for a subfield after S in S's own field, which this grid does not have, and
+# the second waits behind it. F(1,1) must find the first piece stale and drain it, and wait for the
+# second piece, which must leave in field (0,1).
+def new_grid():
+    case = Case("new_grid")
+    case.settings(100, 2, 1, 3, 2)
+    case.marker(0, 0, (0, 0))
+    case.marker(1, 0)
+    case.shot(150, 90, 20, 20, 0, 1)
+    case.settings(100, 1, 1, 3, 2)
+    case.marker(0, 0, (0, 0))
+    case.shot(10, 90, 20, 20, 0, 2)
+    for x in range(20, 20 + REFILL_CYCLES):
+        case.shot(x, 10, 5, 5, 0, 3)
+    case.marker(0, 0, (0, 1))
+    for x in range(10, 20):
+        case.shot(x, 10, 5, 5, 0, 4)
+    case.marker(0, 0, (1, 1))
+    case.shot(10, 10, 5, 5, 0, 5)
+    case.marker(0, 0, (0, 5))
+    expect_stale(case, [0, 0, 0, 1])
+    case.write()
+
 # Fields of one subfield with a corner in each of (62,0), (63,0) and (62,1). The north-east piece
 # from field (63,0) enters NF void with F(62,1), behind three words of field row 1. F(63,1) passes
 # while two of them still wait ahead of it, and enqueues the north-east piece from field (62,1),
@@ -1344,6 +1370,7 @@ if __name__ == "__main__":
     full()
     field_start()
     row_skip()
+    new_grid()
     void_behind()
     width()
     sliver_start()
