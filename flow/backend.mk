@@ -8,7 +8,6 @@ $(eval $(call stage,5_3_fix,fix,$(FLOW_BUILD)/5_2_route))
 $(eval $(call stage,5_4_close,fix,$(FLOW_BUILD)/5_3_fix))
 $(eval $(call stage,5_5_size,fix,$(FLOW_BUILD)/5_4_close))
 $(eval $(call stage,5_6_mend,mend,$(FLOW_BUILD)/5_5_size))
-$(eval $(call stage,5_7_trim,trim,$(FLOW_BUILD)/5_6_mend))
 $(eval $(call stage,6_final,final,$(FLOW_BUILD)/5_7_trim))
 
 # The repair stage times the routed database on parasitics extracted in a
@@ -24,7 +23,36 @@ $(ROUTE_SPEFS) &: $(FLOW_BUILD)/5_2_extract.sha | $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_3_fix.odb: $(FLOW_BUILD)/5_2_extract.sha | $(ROUTE_SPEFS)
 $(FLOW_BUILD)/5_4_close.sha: flow/close.tcl flow/clock_balance.tcl flow/loop_repair.tcl
 $(FLOW_BUILD)/5_5_size.sha: flow/size.tcl
-$(FLOW_BUILD)/5_7_trim.sha: flow/clock_window.tcl flow/loop_repair.tcl
+$(FLOW_BUILD)/5_6_mend.sha: flow/route_repeater.tcl
+$(FLOW_BUILD)/5_7_trim.sha: flow/clock_window.tcl flow/loop_repair.tcl flow/route_repeater.tcl flow/route_finish.tcl \
+	flow/slew_round.tcl
+
+# The trim stage, then its slew rounds (flow/slew_round.tcl), each in a
+# session of its own: a round gives route repeaters to the nets within the
+# margin of the slew limit at ss on the stage's latest extraction and routes
+# them, until a round finds none. After three rounds that placed repeaters, a
+# fourth only counts. The stage fails when a pin is still over the limit then,
+# or when a round can place no repeater on a net with a pin over it; nets
+# within the margin but under the limit are left, and the log names them.
+$(FLOW_BUILD)/5_7_trim.sha: flow/trim.tcl $(STAGE_INPUTS) $(FLOW_BUILD)/5_6_mend.sha FORCE
+	$(call input_hash)
+
+$(FLOW_BUILD)/5_7_trim.odb: $(FLOW_BUILD)/5_7_trim.sha | $(FLOW_BUILD)/5_6_mend.odb
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	STAGE_NAME=5_7_trim STAGE_FROM=5_6_mend openroad -threads $(STAGE_THREADS_5_7_trim) -no_init -exit flow/trim.tcl \
+	  > $(FLOW_BUILD)/logs/5_7_trim.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/5_7_trim.log; rm -f $@; exit 1; }
+	@for round in 1 2 3 4; do \
+	  treat=$$(( round < 4 )); rm -f $(FLOW_BUILD)/reports/5_7_trim_slew.txt; \
+	  SLEW_ROUND=$$round SLEW_TREAT=$$treat openroad -threads $(STAGE_THREADS_5_7_trim) -no_init -exit flow/slew_round.tcl \
+	    > $(FLOW_BUILD)/logs/5_7_trim_slew_$$round.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/5_7_trim_slew_$$round.log; rm -f $@; exit 1; }; \
+	  read nets over repeaters < $(FLOW_BUILD)/reports/5_7_trim_slew.txt || { echo "slew round $$round wrote no count"; rm -f $@; exit 1; }; \
+	  echo "trim stage, slew round $$round: $$nets nets within the margin, $$over pins over the limit, $$repeaters repeaters"; \
+	  if [ $$nets -eq 0 ]; then exit 0; fi; \
+	  if [ $$repeaters -eq 0 ]; then \
+	    if [ $$over -gt 0 ]; then echo "the trim stage leaves $$over pins over the slew limit"; rm -f $@; exit 1; fi; \
+	    exit 0; \
+	  fi; \
+	done
 
 # detailed routing is most of the build's time and scales with threads, so
 # it runs at 10 of the machine's 15 cores whatever THREADS is, which leaves

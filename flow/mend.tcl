@@ -33,97 +33,14 @@ proc retime {} {
     read_spef -corner $corner $::build/${::from}_$corner.spef
   }
 }
-# a macro pin's bus bit is found only without escaped brackets
-proc sta_pin {name} {
-  set name [string map {\\ ""} $name]
-  foreach pattern [list [string map {[ \\[ ] \\]} $name] "[string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]"] {
-    set pin [get_pins -quiet $pattern]
-    if {[llength $pin] == 1 && [string map {\\ ""} [[sta::sta_to_db_pin $pin] getName]] eq $name} {
-      return $pin
-    }
-  }
-  error "$name is not a pin"
-}
+# the route repeater's procedures, and the pin lookup that the stage uses
+source flow/route_repeater.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # the cells that the stage adds or changes, which alone are placed again
 set changed [dict create]
-
-# routed wire as segments between points, with branches split at the points
-# of other segments that lie on them
-proc wire_segments {net} {
-  set segments {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $segments
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points [dict create]
-  set last ""
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op == $::odb::dbWireDecoder_PATH} {
-      set last ""
-    } elseif {$op in [list $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set last [dict get $points [$decoder getJunctionValue]]
-    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      dict set points [$decoder getJunctionId] $point
-      if {$last ne "" && $last ne $point} {
-        lappend segments [concat $last $point]
-      }
-      set last $point
-    } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
-      if {$last ne ""} {
-        dict set points [$decoder getJunctionId] $last
-      }
-    }
-  }
-  set nodes [lsort -unique [concat {*}[lmap segment $segments {list [lrange $segment 0 1] [lrange $segment 2 3]}]]]
-  set split {}
-  set touch 500
-  foreach segment $segments {
-    lassign $segment x1 y1 x2 y2
-    set inner {}
-    foreach node $nodes {
-      lassign $node x y
-      if {$x1 == $x2 && abs($x - $x1) <= $touch && $y > min($y1, $y2) && $y < max($y1, $y2)} {
-        lappend inner [list [expr {abs($y - $y1)}] $x1 $y]
-        if {$x != $x1} {
-          lappend split [list $x $y $x1 $y]
-        }
-      } elseif {$y1 == $y2 && abs($y - $y1) <= $touch && $x > min($x1, $x2) && $x < max($x1, $x2)} {
-        lappend inner [list [expr {abs($x - $x1)}] $x $y1]
-        if {$y != $y1} {
-          lappend split [list $x $y $x $y1]
-        }
-      }
-    }
-    set start [list $x1 $y1]
-    foreach node [lsort -real -index 0 $inner] {
-      lappend split [concat $start [lrange $node 1 2]]
-      set start [lrange $node 1 2]
-    }
-    lappend split [concat $start $x2 $y2]
-  }
-  return $split
-}
-
-proc nearest_node {graph x y} {
-  set best ""
-  set best_distance 0
-  dict for {node edges} $graph {
-    lassign $node nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $node
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 
 # useful skew within the tree as built
 set skew_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -799,15 +716,9 @@ report_closure sized
 # neighbours were routed again.
 set slew_margin 0.05
 
-tee -quiet -variable text {report_check_types -max_slew -max_count 500 -scenes slow}
 set repeat [dict create]
-foreach {line name slack} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
-  if {$slack >= $slew_margin} continue
-  set pin [sta_pin $name]
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"
-      || [[[$driver getInst] getMaster] isBlock] || [dict exists $planned_nets [$net getName]]} continue
-  dict set repeat [$net getName] slew
+foreach name [slew_nets $slew_margin $planned_nets] {
+  dict set repeat $name slew
 }
 set long_wire 1000
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
@@ -832,104 +743,13 @@ set repeater_cell sky130_fd_sc_hd__buf_12
 set repeaters 0
 dict for {name reason} $repeat {
   set net [$block findNet $name]
-  set graph [dict create]
-  foreach segment [wire_segments $net] {
-    lassign $segment x1 y1 x2 y2
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    dict lappend graph [list $x1 $y1] [list $x2 $y2 $length]
-    dict lappend graph [list $x2 $y2] [list $x1 $y1 $length]
-  }
-  if {![dict size $graph]} {
+  if {[$net getWire] eq "NULL"} {
     error "$name has no routed wire"
   }
-
-  # a pin joins the wire ends that reach its shape
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] ok x y
-    set pin [list $x $y]
-    foreach node [dict keys $graph] {
-      lassign $node nx ny
-      set length [expr {abs($nx - $x) + abs($ny - $y)}]
-      if {$length <= 2 * $units && $node ne $pin} {
-        dict lappend graph $pin [list $nx $ny $length]
-        dict lappend graph $node [list $x $y $length]
-      }
-    }
-  }
-  lassign [[$net getFirstOutput] getAvgXY] ok x y
-  set source [nearest_node $graph $x $y]
-
-  # distances along the wire from the driver
-  set distance [dict create $source 0]
-  set previous [dict create]
-  set open [list $source]
-  while {[llength $open]} {
-    set open [lsort -command {apply {{a b} {expr {[dict get $::distance $a] < [dict get $::distance $b] ? -1 : 1}}}} $open]
-    set node [lindex $open 0]
-    set open [lrange $open 1 end]
-    foreach edge [dict get $graph $node] {
-      lassign $edge ex ey length
-      set next [list $ex $ey]
-      set through [expr {[dict get $distance $node] + $length}]
-      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
-        dict set distance $next $through
-        dict set previous $next $node
-        lappend open $next
-      }
-    }
-  }
-
-  set loads {}
-  set farthest ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    set node [nearest_node $graph $x $y]
-    if {![dict exists $distance $node]} {
-      error "[$iterm getName] is not reached by the wire of $name"
-    }
-    lappend loads [list $iterm $node]
-    if {$farthest eq "" || [dict get $distance $node] > [dict get $distance $farthest]} {
-      set farthest $node
-    }
-  }
-  set half [expr {[dict get $distance $farthest] / 2.0}]
-
-  # the edge of the farthest load's path that holds the halfway point
-  set node $farthest
-  while {[dict get $distance [dict get $previous $node]] > $half} {
-    set node [dict get $previous $node]
-  }
-  set cut_from [dict get $previous $node]
-  set cut_to $node
-  lassign $cut_from x1 y1
-  lassign $cut_to x2 y2
-  set along [expr {($half - [dict get $distance $cut_from]) / max(1.0, [dict get $distance $cut_to] - [dict get $distance $cut_from])}]
-  set x [expr {round($x1 + ($x2 - $x1) * $along)}]
-  set y [expr {round($y1 + ($y2 - $y1) * $along)}]
-
-  # loads whose path passes the cut
-  set beyond {}
-  foreach load $loads {
-    lassign $load iterm node
-    while {$node ne $source && $node ne $cut_to} {
-      set node [dict get $previous $node]
-    }
-    if {$node eq $cut_to} {
-      lappend beyond [sta_pin [$iterm getName]]
-    }
-  }
-  insert_buffer -buffer_cell $repeater_cell -load_pins $beyond \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name route_repeater_$repeaters -net_name route_repeater_net_$repeaters
-  set repeater [[[[sta::sta_to_db_pin [lindex $beyond 0]] getNet] getFirstOutput] getInst]
-  puts [format "%s (%s): %s at (%.1f, %.1f) um, %.0f of %.0f um along the wire, %d of %d loads" $name $reason [$repeater getName] \
-    [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {$half / $units}] [expr {2 * $half / $units}] \
-    [llength $beyond] [llength $loads]]
+  puts "$name ($reason):"
+  set repeater [place_repeater $net $repeater_cell route_repeater_$repeaters]
+  if {$repeater eq ""} continue
   dict set changed [$repeater getName] 1
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   incr repeaters
 }
 puts "$repeaters repeaters on routed nets"

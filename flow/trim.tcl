@@ -27,6 +27,16 @@ foreach corner {slow typical fast} {
 }
 report_closure before
 
+# Load pins over the slew limit at ss, less a margin of 0.05 ns as in the mend
+# stage, on the mend stage's extraction: their nets get route repeaters after
+# the sizing and clock steps (flow/route_repeater.tcl). The mend stage chose
+# its repeaters on the third round's extraction, and its own routing can lead
+# a net round a macro further than before. The stage's slew rounds
+# (flow/slew_round.tcl) then do the same on the stage's own extraction.
+source flow/route_repeater.tcl
+set slew_repeat [slew_nets 0.05]
+puts "[llength $slew_repeat] nets over the slew limit less the margin"
+
 proc is_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -340,6 +350,38 @@ foreach name [lsort -unique $late] {
 puts "$skewed registers take their clock later"
 report_closure skewed
 
+# the route repeaters, legalized and routed with the grown cells; a net that
+# lost its wire to an earlier step is left, with a line in the log
+set repeaters 0
+set new_repeaters [dict create]
+foreach name $slew_repeat {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    puts "$name: no routed wire left, no repeater"
+    continue
+  }
+  set repeater [place_repeater $net sky130_fd_sc_hd__buf_12 trim_repeater_$repeaters]
+  if {$repeater eq ""} continue
+  dict set grown [$repeater getName] sky130_fd_sc_hd__buf_12
+  dict set new_repeaters [$repeater getName] 1
+  incr repeaters
+}
+puts "$repeaters route repeaters"
+
+# a repeater on a wire round a macro goes to the nearest edge of the macro's
+# halo, as the mend stage's do, and no other cell moves
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_repeaters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+move_off_macros
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 join_regions
 set locked {}
 foreach inst [$block getInsts] {
@@ -364,72 +406,6 @@ foreach name [dict keys $grown] {
 global_connect
 global_route -end_incremental -allow_congestion
 
-# A route on the routed design can stop on a pin of an untouched net that
-# finds no access point (DRT-1231). That net loses its wire too, is routed
-# globally, and the route starts again.
-proc route_eco {args} {
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {tee -variable text [list detailed_route {*}$args]} message]} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$pins eq ""} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set inst [[ord::get_db_block] findInst [file dirname $pin]]
-      set net [[$inst findITerm [file tail $pin]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "[$net getName] routed again for $pin"
-    }
-    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::build/reports/congestion_trim.rpt
-  }
-  error "detailed routing stopped on pin access $attempt times"
-}
-
-file mkdir $build/reports
-set route_args [list -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/reports/trim_maze.log \
-  -or_seed 7 -verbose 1 -droute_end_iter 32]
-route_eco {*}$route_args
-
-# antenna repair as in the mend stage, one iteration a round
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-  set stopped [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 0} message]
-  if {$stopped} {
-    puts "antenna repair stopped: $message"
-  }
-  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_trim.rpt
-  route_eco {*}$route_args
-  if {$stopped} {
-    break
-  }
-}
-check_antennas -report_file $build/reports/${stage}_antennas.log
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_supplies
-write_db $build/$stage.odb
-
-# timed on its own extraction, with the kit's cut resistances
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner deck} {slow max typical nom fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$deck.calibre
-  write_spef $build/${stage}_$corner.spef
-}
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/${stage}_$corner.spef
-}
-report_closure after
-report_check_types -max_slew -max_capacitance -violators -max_count 5
-report_checks -path_delay min -group_path_count 5 -format end -digits 3
-report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3
+# routed, saved and extracted as each slew round is
+set report_name $stage
+source flow/route_finish.tcl
