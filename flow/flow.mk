@@ -42,9 +42,12 @@ $(SBC_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '/^ *PIN /{pin=1} /^ *END /{pin=0} {print} pin && /DIRECTION INPUT/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
 
-# synthesis in ORFS
+# synthesis in ORFS, one job at a time: its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names both files without grouping them, so under make -j it
+# runs two syntheses into one folder, and one of them failed on a memory dump
+# that the other was writing
 SYNTH_DIR := $(FLOW_BUILD)/synth
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(SYNTH_DIR)) RESULTS_DIR=$(abspath $(SYNTH_DIR)) \
 	LOG_DIR=$(abspath $(SYNTH_DIR)/logs) REPORTS_DIR=$(abspath $(SYNTH_DIR)/reports) \
 	OBJECTS_DIR=$(abspath $(SYNTH_DIR)/objects) NUM_CORES=$(THREADS)
