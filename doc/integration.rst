@@ -4,7 +4,7 @@ shrew-sbc integration notes
 
 ``shrew_sbc`` is handed to chip integration as one hardened block, a strip of 5,161.165 by 1,162.480 um that lies between the fracture engine to the north and the deflection sequencer to the south. Its signals use met1 to met4, and its supply pins are met5 straps across the whole strip. Ports and registers are specified in the interface description (doc/interface.rst), and the floorplan and clocking in the specification (doc/plan.rst).
 
-The block is not signed off. Its sign-off ends with ``SIGNOFF FAIL``: one SRAM address pin is over its slew limit at ss, and the locked bound between the clocks in shift mode stands open. Its current layout is the build of commit ddcf127 (runs/clock_targets.rst), and ``make views THREADS=3`` on that build wrote every view below and passed its own checks (clk_core to lane0_valid 6.938, 3.839 and 2.494 ns at ss, tt and ff). The figures in the tables come from ``make integration-figures THREADS=3`` on the same build (the final database, its extraction and those views), from that build's ``make signoff`` where a row names a sign-off check, and from its ``make check-targets``. The figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46 (the integration build, runs/integration_build.rst) and were not measured again.
+The block is not signed off. Its sign-off ends with ``SIGNOFF OPEN``: every check passes but sdc, where the locked bound between the clocks in shift mode stands open. Its current layout is the build of commit 8a351dc from an empty build folder (runs/mended_build.rst), and ``make views THREADS=3`` on that build wrote every view below and passed its own checks (clk_core to lane0_valid 6.942, 3.841 and 2.495 ns at ss, tt and ff). The figures in the tables come from ``make integration-figures THREADS=3`` on the same build (the final database, its extraction and those views), from that build's ``make signoff`` where a row names a sign-off check, and from its ``make check-targets``. The figures marked "views run" come from ``make views THREADS=2 HANDOFF_SOURCE=<the integration build's flow folder>`` on commit 9c57c46 (the integration build, runs/integration_build.rst) and were not measured again.
 
 Views
 =====
@@ -154,7 +154,7 @@ The requirements' static IR limit is 3% per rail, and the drops of the block and
 
    * - share
      - limit
-     - measured in the integration build
+     - measured on the build of 8a351dc
    * - block, from its met5 straps
      - 1%
      - 2.12% (vccd1) and 2.01% (vssd1) at ss in ``make check-targets``, with sources at the straps' ends, at 216 mW; 0.58% and 0.64% in sign-off's ir check, which feeds every met5 strap over its length
@@ -183,7 +183,7 @@ Clocks and port budgets
      - 20 ns
      - 50 ns
 
-The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside the core edge, and the block's tree takes it from there. The latencies below are measured from the clock port on the routed tree with each corner's extraction, without derates. The mean arrival is taken over the registers' and SRAMs' clock pins (9,492 of core_clk, 687 of apb_clk), and the tree paths are the minimum and maximum clock tree paths of the timing models. Sign-off's own figures for the tree (insertion 5.428 ns and skew 0.405 ns of core_clk at ss, ``make check-targets``) take the latest and earliest rising arrival at the sinks.
+The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside the core edge, and the block's tree takes it from there. The latencies below are measured from the clock port on the routed tree with each corner's extraction, without derates. The mean arrival is taken over the registers' and SRAMs' clock pins (9,492 of core_clk, 687 of apb_clk), and the tree paths are the minimum and maximum clock tree paths of the timing models. Sign-off's own figures for the tree (insertion 5.433 ns and skew 0.405 ns of core_clk at ss, ``make check-targets``) take the latest and earliest rising arrival at the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -194,16 +194,16 @@ The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside
      - tree path, shortest to longest (ns)
    * - core_clk
      - ss
-     - 5.237
-     - 4.461 to 5.354
+     - 5.241
+     - 4.468 to 5.358
    * - core_clk
      - tt
-     - 2.929
-     - 2.584 to 3.005
+     - 2.932
+     - 2.587 to 3.009
    * - core_clk
      - ff
-     - 1.919
-     - 1.738 to 1.970
+     - 1.920
+     - 1.740 to 1.972
    * - apb_clk
      - ss
      - 1.630
@@ -217,7 +217,7 @@ The two clocks are asynchronous. Each port enters a clkbuf_16 root buffer inside
      - 0.614
      - 0.507 to 0.532
 
-Every port budget counts from the block's mean clock arrival: the SDC names the register clock pin nearest that mean as each delay's reference pin. An input budget of 4.9 ns therefore allows the neighbour's data 4.9 ns after the clock edge reaches the block's registers, about 5.1 ns after it reaches ``clk_core`` at ss. The chip's tree must clock the neighbours' port registers at the block's mean arrival, treating ``clk_core`` as a sink with that insertion delay. A neighbour clocked at the time of the block's clock pin would miss hold. The ss model shows this with a hold requirement of up to 4.312 ns at ``clk_core`` (``shot_data[13]``) and a setup requirement of at most -0.149 ns (``lane0_ready``).
+Every port budget counts from the block's mean clock arrival: the SDC names the register clock pin nearest that mean as each delay's reference pin. An input budget of 4.9 ns therefore allows the neighbour's data 4.9 ns after the clock edge reaches the block's registers, about 5.1 ns after it reaches ``clk_core`` at ss. The chip's tree must clock the neighbours' port registers at the block's mean arrival, treating ``clk_core`` as a sink with that insertion delay. A neighbour clocked at the time of the block's clock pin would miss hold. The ss model shows this with a hold requirement of up to 4.316 ns at ``clk_core`` (``shot_data[13]``) and a setup requirement of at most -0.155 ns (``lane0_ready``).
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ The block has nine scan chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on core_cl
 Macros
 ======
 
-The nine SRAMs lie inside the block's obstruction and need nothing from the chip but its supplies. Standard-cell rows stop 10 um short of every macro, and the macros' power grid keeps the same 10 um halo. The positions below are those of the build of commit ddcf127; the floorplan is that of runs/pin_access.rst.
+The nine SRAMs lie inside the block's obstruction and need nothing from the chip but its supplies. Standard-cell rows stop 10 um short of every macro, and the macros' power grid keeps the same 10 um halo. The positions below are those of the build of commit 8a351dc; the floorplan is that of runs/pin_access.rst.
 
 .. list-table::
    :header-rows: 1
@@ -348,24 +348,23 @@ Revisions
      - database
      - views
    * - base
-     - build of commit ddcf127, ``SIGNOFF FAIL`` (slew on one SRAM address pin; sdc in shift mode open)
+     - build of commit 8a351dc, ``SIGNOFF OPEN`` (sdc in shift mode on its pending row)
      - all of the above, from ``make views`` on that build
    * - sliver-merge
-     - ECO on the trim-stage database of the build of ddcf127, ``SIGNOFF OPEN`` (setup, slew, capacitance, antenna and sdc on their pending rows)
+     - ECO on the trim-stage database of the build of 8a351dc, ``SIGNOFF OPEN`` (setup, slew, capacitance, antenna and sdc on their pending rows)
      - none
 
-The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 248 cells to the base of commit ddcf127 and moves none, against the 250 that the change may add or move, but its sign-off stands open on setup (-2.581 ns at ss), slew, capacitance and antenna on its own cells and nets (eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
+The sliver-merge revision exists as a specification, an RTL patch and an ECO stage on the base's routed database (eco/). The stage adds 248 cells to the base of commit 8a351dc and moves none, against the 250 that the change may add or move, but its sign-off stands open on setup (-2.710 ns at ss), slew, capacitance and antenna on its own cells and nets (eco/README.rst), so it has no hand-off views yet. The change freezes the macros, the pins, the power grid and the clock tree, so its abstract and its SDC are meant to equal the base revision's, while its layout, netlists, parasitics and timing models must come from its own database. Its ports are the base revision's, and software tells the revisions apart by the SEAM threshold field (doc/interface.rst).
 
 Status
 ======
 
-The views describe a database whose sign-off fails. Its open items are these, the second with a row in signoff/pending:
+The views describe a database whose sign-off stands open on one item, with a row in signoff/pending:
 
-* electrical: ``u_queue_nf/memory.u_ram_hi/u_macro/addr1[1]`` has 0.837 ns of slew at ss against 0.75 ns, in both modes;
 * sdc: the locked bound of 12.195 ns between the clocks, which shift mode's constraints hold at 50 ns, one core_clk period of that mode.
 
-Setup is +0.069 ns at ss in functional mode and +5.819 ns in shift mode, hold is +0.044 ns at ff in both modes, routing, DRC, LVS and antenna find no fault, and ``make check-targets`` passes all 24 of the project's targets (README, runs/clock_targets.rst). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
+Setup is +0.037 ns at ss in functional mode and +5.819 ns in shift mode, hold is +0.044 ns at ff in both modes, no pin is over a slew, capacitance or fanout limit, routing, DRC, LVS and antenna find no fault, and ``make check-targets`` passes all 24 of the project's targets (README, runs/mended_build.rst). The block's share of the IR drop is missed (Power above). A GRID write of a pitch above 4080 stores 4080 (doc/interface.rst).
 
-The GDS must not be taken into a chip's tape-out until these are closed.
+The GDS must not be taken into a chip's tape-out until the block is signed off.
 
 Every figure that rests on the SRAMs is an estimate, because their Liberty views are typical only and are read at every corner with a 10% derate. That covers the block's internal slack through the macros and the power and IR figures, which take 4 mW for each SRAM.

@@ -16,17 +16,17 @@ shrew_sbc,timed_endpoints,66865
 shrew_sbc,wire_length_um,5.27927e+06
 shrew_sbc-sliver,bench_live_latency_max_cycles,11
 shrew_sbc-sliver,bench_sustained_shots_per_kcycle,1000
-shrew_sbc-sliver,cell_area_um2,772522
+shrew_sbc-sliver,cell_area_um2,772587
 shrew_sbc-sliver,core_area_um2,5.85905e+06
 shrew_sbc-sliver,die_area_um2,5.99975e+06
 shrew_sbc-sliver,eco_cells_added_or_moved,248
 shrew_sbc-sliver,excepted_endpoints,24718
 shrew_sbc-sliver,exceptions,9
-shrew_sbc-sliver,hold_slack_ns,0.043866
+shrew_sbc-sliver,hold_slack_ns,0.043467
 shrew_sbc-sliver,max_delays_ns,62.195
 shrew_sbc-sliver,period_ns,12.195
-shrew_sbc-sliver,power_mw,161.468
-shrew_sbc-sliver,setup_slack_ns,-2.58115
+shrew_sbc-sliver,power_mw,161.465
+shrew_sbc-sliver,setup_slack_ns,-2.71028
 shrew_sbc-sliver,synth_cells,52838
 shrew_sbc-sliver,timed_endpoints,66983
-shrew_sbc-sliver,wire_length_um,5.34084e+06
+shrew_sbc-sliver,wire_length_um,5.34033e+06

@@ -47,7 +47,7 @@ The slew list takes signal nets only. The two pins over the limit in the runs ab
 * a feed buffer for each trunk between the root and its centre buffers (north feed halfway to the north trunk, south feed at the middle of the macro row in the channel east of the calibration macro), in the clock tree stage on the placed database of the build of 8a351dc: on placement estimates the core_clk latency at ss rose from 5.556 to 6.074 ns with the derates (north tap 3 from 3.509 to 4.146 ns), against the plan's 5.5 ns without them;
 * a clkbuf_16 route repeater at half the root net's routed wire, placed by the slew round's rule on the trim stage's database of the chain above, routed and extracted: the two pins came under the limit, but hold fell from +0.095, +0.056 and +0.035 ns to -0.162, -0.160 and -0.119 ns at ss, tt and ff, since no repair follows, and the longest latency at ss rose from 5.748 to 5.889 ns.
 
-The layout at 8a351dc keeps the trunk as it stands, so its root net's slew at ss depends on the route that the first repair round gives it; sign-off's electrical check on that build decides it.
+The layout at 8a351dc keeps the trunk as it stands, so its root net's slew at ss depends on the route that the first repair round gives it. Sign-off's electrical check on that build passes these pins, with no pin over a slew limit at any corner (runs/mended_build.rst).
 
 Repeatability
 -------------

@@ -469,6 +469,15 @@ congestion iterations and the routing stage's layer adjustments.
      - 837 in the first global route of 2850f8a
      - none in sign-off's routing, DRC, LVS and antenna checks
      - 769,584 in sign-off
+   * - route repeaters on every net near the slew limit after the last routing and loads away from wire ends, commit 8a351dc from an empty build folder (runs/mended_build.rst)
+     - 52,593 cells, 32 entries
+     - make -j4 signoff, base ``SIGNOFF OPEN`` (sdc on its pending row); sliver-merge ECO ``SIGNOFF OPEN`` (setup -2.710 ns at ss, slew, capacitance, antenna and sdc on their rows)
+     - +0.037 extracted, sign-off
+     - 0.00
+     - +0.044 at ff, sign-off
+     - 837 in the first global route
+     - none in sign-off's routing, DRC, LVS and antenna checks; no pin over a slew limit
+     - 769,649 in sign-off
 
 In the first run the stitch stage took ``u_lane0/stage10[1]`` for a
 synchronizer's first stage, because it matched ``*stage1*``. It now matches
